@@ -1,7 +1,7 @@
 package vcu_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 5;
 
   localparam int TILES = 8;
   localparam int VERTICES = 45;
