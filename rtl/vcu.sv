@@ -42,7 +42,10 @@ module vcu import vcu_pkg::*; (
 
   // resets
   logic tile_reset_n;
-  logic core_reset_n;
+  logic feed_reset_n;
+  logic merge_reset_n;
+  logic list_reset_n;
+  logic register_reset_n;
 
   // registers
   logic [TILES-1:0] tile_enable;
@@ -83,10 +86,13 @@ module vcu import vcu_pkg::*; (
 
   // core reset
   vcu_reset u_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .tile_reset_n (tile_reset_n),
-    .core_reset_n (core_reset_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .tile_reset_n     (tile_reset_n),
+    .feed_reset_n     (feed_reset_n),
+    .merge_reset_n    (merge_reset_n),
+    .list_reset_n     (list_reset_n),
+    .register_reset_n (register_reset_n)
   );
 
   // APB registers
@@ -102,7 +108,7 @@ module vcu import vcu_pkg::*; (
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .clk              (clk),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (register_reset_n),
     .tile_enable      (tile_enable),
     .err_block_index  (err_block_index),
     .err_block_length (err_block_length),
@@ -114,7 +120,7 @@ module vcu import vcu_pkg::*; (
   // feed side
   vcu_feed u_feed (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (feed_reset_n),
     .scan_en          (scan_en),
     .vtx_wr_valid     (vtx_wr_valid),
     .vtx_wr_ready     (vtx_wr_ready),
@@ -308,7 +314,7 @@ module vcu import vcu_pkg::*; (
   // merge network
   vcu_merge u_merge (
     .clk        (clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (merge_reset_n),
     .scan_en    (scan_en),
     .srv_valid  (merge_valid),
     .srv_data   (merge_data),
@@ -321,7 +327,7 @@ module vcu import vcu_pkg::*; (
   // survivor lists and read port
   vcu_survivor_list u_survivor_list (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (list_reset_n),
     .scan_en      (scan_en),
     .row_valid    (row_valid),
     .row_data     (row_data),

@@ -35,6 +35,10 @@ module vcu_apb_regs import vcu_pkg::*; (
   logic       write_enable;
   logic       write_error;
   logic [31:0] read_value;
+  logic        select_enable;
+  logic        select_error;
+  logic        select_count_all;
+  logic [TILES-1:0] select_count_tile;
 
   logic [3:0]  error_flags;
   logic [3:0]  error_set;
@@ -98,28 +102,31 @@ module vcu_apb_regs import vcu_pkg::*; (
     end
   end
 
-  // read decode
-  always_comb begin
-    read_value = '0;
-    if (request_address == ADDRESS_ENABLE) begin
-      read_value[TILES-1:0] = tile_enable;
-    end
-    if (request_address == ADDRESS_ERROR) begin
-      read_value[3:0] = error_flags;
-    end
-    if (request_address == ADDRESS_COUNT_ALL) begin
-      read_value = count_all;
-    end
+  // address decode
+  // The address is held for the whole request, and the synchronized request rises a cycle after the decode
+  // has sampled the settled address, so the decode is registered ahead of the read and write.
+  always_ff @(posedge clk) begin
+    select_enable <= request_address == ADDRESS_ENABLE;
+    select_error <= request_address == ADDRESS_ERROR;
+    select_count_all <= request_address == ADDRESS_COUNT_ALL;
     for (int t = 0; t < TILES; t++) begin
-      if (request_address == ADDRESS_COUNT_TILE + 10'(t)) begin
-        read_value = count_tile[t];
-      end
+      select_count_tile[t] <= request_address == ADDRESS_COUNT_TILE + 10'(t);
+    end
+  end
+
+  // read, the selects are one-hot
+  always_comb begin
+    read_value = 32'(tile_enable & {TILES{select_enable}});
+    read_value[3:0] |= error_flags & {4{select_error}};
+    read_value |= count_all & {32{select_count_all}};
+    for (int t = 0; t < TILES; t++) begin
+      read_value |= count_tile[t] & {32{select_count_tile[t]}};
     end
   end
 
   // writes
-  assign write_enable = access && core_reset_n && request_write && request_address == ADDRESS_ENABLE;
-  assign write_error = access && core_reset_n && request_write && request_address == ADDRESS_ERROR;
+  assign write_enable = access && core_reset_n && request_write && select_enable;
+  assign write_error = access && core_reset_n && request_write && select_error;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -53,6 +53,7 @@ module vcu_feed
 
   // vertex buffer
   logic [1:0]                  read_valid;
+  logic [1:0]                  read_busy;
   logic [7:0]                  read_address;
   logic [1:0][DATA_BITS-1:0]   read_data;
   logic [1:0]                  take;
@@ -72,6 +73,7 @@ module vcu_feed
     .row_pop          (row_pop),
     .rings_full_next  (rings_full_next),
     .read_valid       (read_valid),
+    .read_busy        (read_busy),
     .read_address     (read_address),
     .read_data        (read_data),
     .take             (take),
@@ -117,6 +119,7 @@ module vcu_feed
     .release_read  (release_read),
     .release_skip  (release_skip),
     .read_valid    (read_valid),
+    .read_busy     (read_busy),
     .read_address  (read_address),
     .read_data     (read_data),
     .rays_present  (rays_present),

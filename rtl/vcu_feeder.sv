@@ -13,6 +13,7 @@ module vcu_feeder
   output logic [1:0]                          release_read,
   output logic [1:0]                          release_skip,
   output logic [1:0]                          read_valid,
+  output logic [1:0]                          read_busy,
   output logic [7:0]                          read_address,
   input  logic [1:0][VERTEX_BITS*VERTICES/ROWS_PER_BLOCK-1:0] read_data,
 
@@ -160,18 +161,30 @@ module vcu_feeder
   end
 
   // row reads, in order, so the address counts up from the slot base
+  // The busy copy serves the buffer's write stage and slot flags, so the read enable drives only the SRAM
+  // pins and the return register.
   logic [1:0] read_valid_q;
+  logic [1:0] read_busy_q;
+  logic [1:0] read_valid_next;
   logic [7:0] read_address_q;
+
+  always_comb begin
+    if (start) begin
+      read_valid_next = next_buffer_q ? 2'b10 : 2'b01;
+    end else if (read_after) begin
+      read_valid_next = buffer_q ? 2'b10 : 2'b01;
+    end else begin
+      read_valid_next = 2'b00;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= 2'b00;
-    end else if (start) begin
-      read_valid_q <= next_buffer_q ? 2'b10 : 2'b01;
-    end else if (read_after) begin
-      read_valid_q <= buffer_q ? 2'b10 : 2'b01;
+      read_busy_q <= 2'b00;
     end else begin
-      read_valid_q <= 2'b00;
+      read_valid_q <= read_valid_next;
+      read_busy_q <= read_valid_next;
     end
   end
 
@@ -184,6 +197,7 @@ module vcu_feeder
   end
 
   assign read_valid = read_valid_q;
+  assign read_busy = read_busy_q;
   assign read_address = read_address_q;
 
   // beat pipeline behind the read

@@ -20,20 +20,25 @@ module vcu_merge import vcu_pkg::*; (
   logic [TILES-1:0] priority_order [TILES];
   logic [TILES-1:0] priority_order_next [TILES];
 
-  logic [2:0] arriving [TILES];
-  logic [4:0] queued [TILES];
+  logic [2:0] arriving_next [TILES];
   logic [4:0] available [TILES];
-  logic [7:0] inclusive [TILES];
-  logic [7:0] exclusive [TILES];
-  logic [4:0] keep [TILES];
+  logic       available_full [TILES];
+  logic       exclusive_full [TILES];
+  logic [2:0] exclusive [TILES];
+  logic [4:0] available_next [TILES];
+  logic [3:0] take_candidate [TILES][SLOTS];
+  logic [4:0] available_candidate [TILES][SLOTS];
   logic [3:0] take [TILES];
   logic       any_available;
 
-  logic [3:0] write_pointer [TILES];
-  logic [3:0] write_pointer_next [TILES];
+  logic       write_half [TILES];
+  logic [3:0] write_end [TILES];
+  logic [3:0] write_end_next [TILES];
+  logic [3:0] read_pointer [TILES];
   logic [7:0] write_position [TILES];
   logic [7:0] write_position_next [TILES];
-  logic [3:0] read_pointer [TILES];
+  logic [15:0] bank_source [TILES];
+  logic [15:0] bank_source_next [TILES];
 
   logic [3:0] take_q [TILES];
   logic [2:0] offset_q [TILES];
@@ -44,6 +49,18 @@ module vcu_merge import vcu_pkg::*; (
   logic [SLOTS*RECORD_BITS-1:0] window [TILES];
   logic [SLOTS-1:0]             owner [TILES];
   logic [SLOTS*RECORD_BITS-1:0] packed_row;
+
+  // arriving counts
+  // They are decoded ahead of the input register and join the available counts as the records enter it,
+  // so the selection starts from registers alone.
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      // valid slots are contiguous from slot 0
+      arriving_next[t][2] = srv_valid[t*TILE_RECORDS+3];
+      arriving_next[t][1] = srv_valid[t*TILE_RECORDS+1] && !srv_valid[t*TILE_RECORDS+3];
+      arriving_next[t][0] = (srv_valid[t*TILE_RECORDS] && !srv_valid[t*TILE_RECORDS+1]) || (srv_valid[t*TILE_RECORDS+2] && !srv_valid[t*TILE_RECORDS+3]);
+    end
+  end
 
   // input register
   always_ff @(posedge clk) begin
@@ -78,57 +95,79 @@ module vcu_merge import vcu_pkg::*; (
   end
 
   // selection, first stage
-  // Records of the input register are written to the queue at the end of this cycle and can be taken
-  // in the same cycle, so the queue adds no latency of its own.
+  // available counts the queued records and those of the input register, which are written to the queue at
+  // the end of this cycle and can be taken in the same cycle, so the queue adds no latency of its own.
+  // The sums saturate at a full row, so each term is a full flag and three low bits.
+  function automatic logic [3:0] saturating_add(logic [3:0] a, logic [3:0] b);
+    logic [3:0] sum;
+    sum = {1'b0, a[2:0]} + {1'b0, b[2:0]};
+    return {a[3] | b[3] | sum[3], sum[2:0]};
+  endfunction
+
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      // valid slots are contiguous from slot 0
-      arriving[t][2] = in_valid[t*TILE_RECORDS+3];
-      arriving[t][1] = in_valid[t*TILE_RECORDS+1] && !in_valid[t*TILE_RECORDS+3];
-      arriving[t][0] = (in_valid[t*TILE_RECORDS] && !in_valid[t*TILE_RECORDS+1]) || (in_valid[t*TILE_RECORDS+2] && !in_valid[t*TILE_RECORDS+3]);
-      available[t] = queued[t] + 5'(arriving[t]);
+      available_full[t] = available[t][4] || available[t][3];
     end
   end
 
-  // Uncapped sums are enough here, because a tile that would need a capped term is behind a full row.
-  // Both sums are formed in full, so that each test below is against a constant.
+  // records ahead of each tile in this cycle's order
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      inclusive[t] = '0;
-      exclusive[t] = '0;
+      logic [3:0] term [TILES];
+      logic [3:0] pair [TILES/2];
+      logic [3:0] quad [TILES/4];
+      logic [3:0] total;
       for (int s = 0; s < TILES; s++) begin
-        if (priority_order[t][s]) begin
-          inclusive[t] = inclusive[t] + 8'(queued[s]) + 8'(arriving[s]);
+        term[s] = (priority_order[t][s] && s != t) ? {available_full[s], available[s][2:0]} : 4'd0;
+      end
+      for (int i = 0; i < TILES / 2; i++) begin
+        pair[i] = saturating_add(term[2*i], term[2*i+1]);
+      end
+      for (int i = 0; i < TILES / 4; i++) begin
+        quad[i] = saturating_add(pair[2*i], pair[2*i+1]);
+      end
+      total = saturating_add(quad[0], quad[1]);
+      exclusive_full[t] = total[3];
+      exclusive[t] = total[2:0];
+    end
+  end
+
+  // take and remaining count, one candidate per possible sum
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      for (int e = 0; e < SLOTS; e++) begin
+        if (available_full[t] || 4'(available[t][2:0]) > 4'(SLOTS - e)) begin
+          take_candidate[t][e] = 4'(SLOTS - e);
+        end else begin
+          take_candidate[t][e] = 4'(available[t][2:0]);
         end
-        if (priority_order[t][s] && s != t) begin
-          exclusive[t] = exclusive[t] + 8'(queued[s]) + 8'(arriving[s]);
-        end
+        available_candidate[t][e] = available[t] - 5'(take_candidate[t][e]) + 5'(arriving_next[t]);
       end
     end
   end
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      if (!row_ready || exclusive[t] >= 8'(SLOTS)) begin
-        keep[t] = available[t];
-        take[t] = '0;
-      end else if (inclusive[t] <= 8'(SLOTS)) begin
-        keep[t] = '0;
-        take[t] = 4'(available[t]);
+      if (row_ready && !exclusive_full[t]) begin
+        take[t] = take_candidate[t][exclusive[t]];
+        available_next[t] = available_candidate[t][exclusive[t]];
       end else begin
-        keep[t] = 5'(inclusive[t] - 8'(SLOTS));
-        take[t] = 4'(8'(SLOTS) - exclusive[t]);
+        take[t] = '0;
+        available_next[t] = available[t] + 5'(arriving_next[t]);
       end
-      read_pointer[t] = write_pointer[t] - queued[t][3:0];
     end
   end
 
-  // one-hot copy of the write pointer
+  // write pointer and its copies
+  // write_end is the pointer past the records of the input register, kept a cycle ahead, so that the
+  // read pointer is one subtraction of registers.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      write_pointer_next[t] = write_pointer[t] + 4'(arriving[t]);
+      write_end_next[t] = write_end[t] + 4'(arriving_next[t]);
+      read_pointer[t] = write_end[t] - available[t][3:0];
       for (int b = 0; b < SLOTS; b++) begin
-        write_position_next[t][b] = write_pointer_next[t][2:0] == 3'(b);
+        write_position_next[t][b] = write_end[t][2:0] == 3'(b);
+        bank_source_next[t][2*b +: 2] = 2'(3'(b) - write_end[t][2:0]);
       end
     end
   end
@@ -139,17 +178,23 @@ module vcu_merge import vcu_pkg::*; (
     if (!rst_n) begin
       row_pending <= 1'b0;
       for (int t = 0; t < TILES; t++) begin
-        queued[t] <= '0;
-        write_pointer[t] <= '0;
+        available[t] <= '0;
+        write_half[t] <= 1'b0;
+        write_end[t] <= '0;
         write_position[t] <= 8'd1;
+        for (int b = 0; b < SLOTS; b++) begin
+          bank_source[t][2*b +: 2] <= 2'(b);
+        end
         take_q[t] <= '0;
       end
     end else begin
       row_pending <= row_ready && any_available;
       for (int t = 0; t < TILES; t++) begin
-        queued[t] <= keep[t];
-        write_pointer[t] <= write_pointer_next[t];
+        available[t] <= available_next[t];
+        write_half[t] <= write_end[t][3];
+        write_end[t] <= write_end_next[t];
         write_position[t] <= write_position_next[t];
+        bank_source[t] <= bank_source_next[t];
         take_q[t] <= take[t];
       end
     end
@@ -157,8 +202,8 @@ module vcu_merge import vcu_pkg::*; (
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      offset_q[t] <= exclusive[t][2:0];
-      rotate_q[t] <= read_pointer[t][2:0] - exclusive[t][2:0];
+      offset_q[t] <= exclusive[t];
+      rotate_q[t] <= read_pointer[t][2:0] - exclusive[t];
       for (int b = 0; b < SLOTS; b++) begin
         oldest_half_q[t][b] <= read_pointer[t][3] ^ (3'(b) < read_pointer[t][2:0]);
       end
@@ -172,8 +217,9 @@ module vcu_merge import vcu_pkg::*; (
       .scan_en        (scan_en),
       .in_valid       (in_valid[t*TILE_RECORDS +: TILE_RECORDS]),
       .in_data        (in_data[t*TILE_RECORDS*RECORD_BITS +: TILE_RECORDS*RECORD_BITS]),
-      .write_pointer  (write_pointer[t]),
+      .write_half     (write_half[t]),
       .write_position (write_position[t]),
+      .bank_source    (bank_source[t]),
       .oldest_half    (oldest_half_q[t]),
       .rotate         (rotate_q[t]),
       .window         (window[t])

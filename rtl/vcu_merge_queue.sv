@@ -3,8 +3,9 @@ module vcu_merge_queue import vcu_pkg::*; (
   input  logic                                    scan_en,
   input  logic [TILE_RECORDS-1:0]                 in_valid,
   input  logic [TILE_RECORDS*RECORD_BITS-1:0]     in_data,
-  input  logic [3:0]                              write_pointer,
+  input  logic                                    write_half,
   input  logic [7:0]                              write_position,
+  input  logic [15:0]                             bank_source,
   input  logic [7:0]                              oldest_half,
   input  logic [2:0]                              rotate,
   output logic [RECORDS_PER_ROW*RECORD_BITS-1:0]  window
@@ -15,7 +16,6 @@ module vcu_merge_queue import vcu_pkg::*; (
   localparam int BANKS = 8;
   localparam int HALVES = MERGE_QUEUE_DEPTH / BANKS;
 
-  logic [2:0]             bank_slot [BANKS];
   logic [BANKS-1:0]       bank_write;
   logic [BANKS-1:0]       bank_half;
   logic [RECORD_BITS-1:0] bank_data [BANKS];
@@ -27,19 +27,19 @@ module vcu_merge_queue import vcu_pkg::*; (
 
   // write routing
   // Slot j goes to bank (pointer + j) mod 8, in the other half for a bank below the pointer. The gate
-  // enables use the one-hot copy of the pointer, which keeps them shallow.
+  // enables use the one-hot copy of the pointer, which keeps them shallow, and each bank's data select
+  // has its own registered copy, because the pointer alone would drive every data bit.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_slot[b] = 3'(b) - write_pointer[2:0];
-      bank_data[b] = in_data[bank_slot[b][1:0]*RECORD_BITS +: RECORD_BITS];
+      bank_data[b] = in_data[bank_source[2*b +: 2]*RECORD_BITS +: RECORD_BITS];
       bank_write[b] = 1'b0;
-      bank_half[b] = write_pointer[3];
+      bank_half[b] = write_half;
       for (int j = 0; j < TILE_RECORDS; j++) begin
         bank_write[b] = bank_write[b] | (write_position[(b - j + BANKS) % BANKS] & in_valid[j]);
       end
       for (int p = b + 1; p < BANKS; p++) begin
         if (write_position[p]) begin
-          bank_half[b] = !write_pointer[3];
+          bank_half[b] = !write_half;
         end
       end
     end

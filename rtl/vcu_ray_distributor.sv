@@ -23,14 +23,10 @@ module vcu_ray_distributor
   localparam int KEEP_BITS = RAY_TILE_LSB;
   localparam int TILE_BITS = $clog2(TILES);
 
-  // record fields
-  logic [KEEP_BITS-1:0] record;
-  logic [TILE_BITS-1:0] record_tile;
-  logic [1:0]           record_axis;
+  // port fields
+  logic [TILE_BITS-1:0] port_tile;
 
-  assign record = ray_data[KEEP_BITS-1:0];
-  assign record_tile = ray_data[RAY_TILE_LSB +: TILE_BITS];
-  assign record_axis = ray_data[RAY_PERM_LSB +: 2];
+  assign port_tile = ray_data[RAY_TILE_LSB +: TILE_BITS];
 
   logic room_q;
   logic accept;
@@ -39,6 +35,36 @@ module vcu_ray_distributor
   // and accept leaves the reset out because the reset clears every register anyway
   assign ray_ready = room_q & rst_n;
   assign accept = ray_valid & room_q;
+
+  // input register
+  // An accepted record is steered and checked in the next cycle, so the port sees only a register.
+  logic                 pending_q;
+  logic [KEEP_BITS-1:0] record;
+  logic [TILE_BITS-1:0] record_tile;
+  logic [1:0]           record_axis;
+  logic                 record_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= accept;
+    end
+  end
+
+  vcu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= ray_data[KEEP_BITS-1:0];
+    record_tile <= port_tile;
+  end
+
+  assign record_axis = record[RAY_PERM_LSB +: 2];
 
   // two-entry queue per tile, head in entry 0
   logic [TILES-1:0] room_next;
@@ -50,12 +76,16 @@ module vcu_ray_distributor
     logic [KEEP_BITS-1:0] head_q;
     logic [KEEP_BITS-1:0] tail_q;
     logic                 push;
+    logic                 arriving;
+    logic                 empty_after;
+    logic                 single_after;
     logic                 head_load;
     logic                 tail_load;
     logic                 head_clk;
     logic                 tail_clk;
 
-    assign push = accept && record_tile == TILE_BITS'(t);
+    assign push = pending_q && record_tile == TILE_BITS'(t);
+    assign arriving = accept && port_tile == TILE_BITS'(t);
 
     // ready guarantees a free entry, so a push never meets a full queue
     assign head_load = (push && (count_q == 2'd0 || ray_pop)) || (ray_pop && count_q == 2'd2);
@@ -70,8 +100,12 @@ module vcu_ray_distributor
       end
     end
 
-    // written out so that the late pop meets only the last gate
-    assign room_next[t] = ray_pop || count_q == 2'd0 || (count_q == 2'd1 && !push);
+    // Room is kept for the record that enters the input register in this cycle, whose tile comes straight
+    // from the port. Written out so that the late pop and tile index meet only the last gates.
+    assign empty_after = ray_pop ? (count_q == 2'd0 || (count_q == 2'd1 && !push)) : (count_q == 2'd0 && !push);
+    assign single_after = ray_pop ? (count_q == 2'd2 || (count_q == 2'd1 && push))
+                                  : ((count_q == 2'd1 && !push) || (count_q == 2'd0 && push));
+    assign room_next[t] = empty_after || (single_after && !arriving);
     assign present_next[t] = count_q == 2'd2 || (count_q == 2'd1 && (push || !ray_pop)) || (count_q == 2'd0 && push);
 
     always_ff @(posedge clk) begin
@@ -141,7 +175,7 @@ module vcu_ray_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_q <= '0;
-    end else if (accept) begin
+    end else if (pending_q) begin
       seen_q <= seen_next;
     end
   end
@@ -155,8 +189,8 @@ module vcu_ray_distributor
       err_permutation_q <= 1'b0;
       err_ray_order_q <= 1'b0;
     end else begin
-      err_permutation_q <= accept && record_axis == 2'b11;
-      err_ray_order_q <= accept && order_error;
+      err_permutation_q <= pending_q && record_axis == 2'b11;
+      err_ray_order_q <= pending_q && order_error;
     end
   end
 

@@ -2,7 +2,10 @@ module vcu_reset import vcu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   output logic tile_reset_n,
-  output logic core_reset_n
+  output logic feed_reset_n,
+  output logic merge_reset_n,
+  output logic list_reset_n,
+  output logic register_reset_n
 );
 
   // the counter must hold RESET_STRETCH - 1
@@ -11,7 +14,12 @@ module vcu_reset import vcu_pkg::*; (
   logic                  reset_sample;
   logic [COUNT_BITS-1:0] stretch_count;
   logic                  reset_internal_n;
-  logic [1:0]            core_delay;
+  logic                  column_reset_n;
+  logic                  core_delay;
+  logic                  feed_delay;
+  logic                  merge_delay;
+  logic                  list_delay;
+  logic                  register_delay;
 
   // input register
   always_ff @(posedge clk) begin
@@ -19,26 +27,38 @@ module vcu_reset import vcu_pkg::*; (
   end
 
   // stretch
+  // The column copy repeats the internal reset in the same cycles, so that the column registers are its
+  // only load.
   always_ff @(posedge clk) begin
     if (!reset_sample) begin
       stretch_count <= '0;
       reset_internal_n <= 1'b0;
+      column_reset_n <= 1'b0;
     end else if (stretch_count != COUNT_BITS'(RESET_STRETCH - 1)) begin
       stretch_count <= stretch_count + 1'b1;
       reset_internal_n <= 1'b0;
+      column_reset_n <= 1'b0;
     end else begin
       reset_internal_n <= 1'b1;
+      column_reset_n <= 1'b1;
     end
   end
 
   // The tiles see this copy through the column register and their own input register, so the top's
-  // copy is delayed by the same two stages.
+  // copies are delayed by the same two stages. Each unit has its own copy of the last stage to keep the
+  // fan-out of each flop to one unit.
   always_ff @(posedge clk) begin
-    core_delay[0] <= reset_internal_n;
-    core_delay[1] <= core_delay[0];
+    core_delay <= reset_internal_n;
+    feed_delay <= core_delay;
+    merge_delay <= core_delay;
+    list_delay <= core_delay;
+    register_delay <= core_delay;
   end
 
-  assign tile_reset_n = reset_internal_n;
-  assign core_reset_n = core_delay[1];
+  assign tile_reset_n = column_reset_n;
+  assign feed_reset_n = feed_delay;
+  assign merge_reset_n = merge_delay;
+  assign list_reset_n = list_delay;
+  assign register_reset_n = register_delay;
 
 endmodule

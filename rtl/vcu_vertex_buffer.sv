@@ -13,6 +13,7 @@ module vcu_vertex_buffer
   output logic                rings_full_next,
 
   input  logic [1:0]                               read_valid,
+  input  logic [1:0]                               read_busy,
   input  logic [7:0]                               read_address,
   output logic [1:0][VERTEX_BITS*VERTICES/ROWS_PER_BLOCK-1:0] read_data,
   input  logic [1:0]                               take,
@@ -57,6 +58,7 @@ module vcu_vertex_buffer
   logic [SLOT_BITS-1:0]  write_slot_q [2];
   logic [7:0]            write_base_q [2];
   logic [SLOT_BITS-1:0]  read_slot_q [2];
+  logic [SLOTS-1:0]      read_select_q [2];
   logic [7:0]            read_base_q [2];
   logic [COUNT_BITS-1:0] count_q [2];
   logic [1:0]            full_q;
@@ -75,8 +77,8 @@ module vcu_vertex_buffer
   logic [1:0]           stage_fire;
   logic                 stage_free;
 
-  assign stage_fire = stage_valid_q & ~read_valid;
-  assign stage_free = (stage_valid_q & read_valid) == 2'b00;
+  assign stage_fire = stage_valid_q & ~read_busy;
+  assign stage_free = (stage_valid_q & read_busy) == 2'b00;
 
   // row decode
   logic close_short;
@@ -189,6 +191,7 @@ module vcu_vertex_buffer
         write_slot_q[b] <= '0;
         write_base_q[b] <= '0;
         read_slot_q[b] <= '0;
+        read_select_q[b] <= SLOTS'(1);
         read_base_q[b] <= '0;
       end else begin
         if (allocate[b]) begin
@@ -197,6 +200,7 @@ module vcu_vertex_buffer
         end
         if (take[b]) begin
           read_slot_q[b] <= (read_slot_q[b] == LAST_SLOT) ? '0 : read_slot_q[b] + 1'b1;
+          read_select_q[b] <= {read_select_q[b][SLOTS-2:0], read_select_q[b][SLOTS-1]};
           read_base_q[b] <= (read_base_q[b] == LAST_BASE) ? '0 : read_base_q[b] + SLOT_ROWS;
         end
       end
@@ -211,7 +215,7 @@ module vcu_vertex_buffer
       assign opened = allocate[b] && write_slot_q[b] == SLOT_BITS'(s);
       assign closed_short = close_short && open_buffer_q == 1'(b) && open_slot_q == SLOT_BITS'(s);
       assign written_last = stage_fire[b] && stage_last_q && stage_slot_q == SLOT_BITS'(s);
-      assign taken = take[b] && read_slot_q[b] == SLOT_BITS'(s);
+      assign taken = take[b] && read_select_q[b][s];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -239,6 +243,7 @@ module vcu_vertex_buffer
     end
 
     // head slot, registered to keep the slot lookup off the feeder's start decision
+    // The lookup uses a one-hot copy of the read slot, which keeps it to one level of AND-OR.
     logic                  slot_complete;
     logic                  slot_bad;
     logic [BLOCK_BITS-1:0] slot_block;
@@ -251,11 +256,9 @@ module vcu_vertex_buffer
       slot_bad = 1'b0;
       slot_block = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (read_slot_q[b] == SLOT_BITS'(s)) begin
-          slot_complete = complete_q[b][s];
-          slot_bad = bad_q[b][s];
-          slot_block = block_q[b][s];
-        end
+        slot_complete |= complete_q[b][s] & read_select_q[b][s];
+        slot_bad |= bad_q[b][s] & read_select_q[b][s];
+        slot_block |= block_q[b][s] & {BLOCK_BITS{read_select_q[b][s]}};
       end
     end
 
