@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+# placed databases whose netlists the equivalence check proves, once the layout's rules are there
+TILE_LAYOUT_DB ?= $(if $(wildcard tools/tile.mk),build/vcu_tile/6_place.odb)
+TOP_LAYOUT_DB ?= $(if $(wildcard tools/top.mk),build/vcu/layout/6_place.odb)
+
+include tools/synth.mk
+-include tools/bench.mk tools/tile.mk tools/top.mk
+
+TILE_PLACED_DEF := build/vcu_tile/place.def
+TOP_PLACED_DEF := build/vcu/layout/6_place.def
+TILE_VIEWS := $(addprefix build/vcu_tile/abstract/vcu_tile_,ss.lib tt.lib ff.lib)
+
+.PHONY: lint synth eq place floorplan-check ci ci-design ci-flow ci-early ci-eq ci-floorplan
+
+lint: lint-rtl
+
+synth: synth-tile synth-top
+
+eq: eq-tile eq-top
+
+# rules from the layout includes; bench comes from the testbench include
+place: tile-place top-place
+
+floorplan-check: tile-check top-check
+
+# continuous integration
+# every sign-off run gets a folder of its own, since a run empties its folder first
+ci: ci-design ci-flow ci-early ci-eq ci-floorplan
+
+ci-design:
+	signoff run signoff/vcu_tile.toml --only lock,design,bench --out build/ci/tile
+	signoff run signoff/vcu.toml --only lock,design,bench --out build/ci/top
+
+ci-flow: place
+
+ci-early: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF) $(TILE_VIEWS)
+	signoff run signoff/vcu_tile.toml --early $(TILE_PLACED_DEF) --out build/ci/tile-early
+	signoff run signoff/vcu.toml --early $(TOP_PLACED_DEF) --out build/ci/top-early
+
+ci-eq: eq
+
+ci-floorplan: floorplan-check
