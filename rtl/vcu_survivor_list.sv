@@ -58,6 +58,8 @@ module vcu_survivor_list import vcu_pkg::*; (
   logic [ROW_BITS-1:0] buffer_data [BUFFER_DEPTH];
   logic [BUFFER_DEPTH-1:0] buffer_last;
   logic [1:0] buffer_head;
+  logic [ROW_BITS-1:0] head_data;
+  logic head_last;
   logic [1:0] buffer_tail;
   logic [1:0] buffer_fill;
   logic       buffer_empty;
@@ -242,10 +244,22 @@ module vcu_survivor_list import vcu_pkg::*; (
     .gated_clk   (output_clk)
   );
 
+  // head entry
+  always_comb begin
+    head_data = buffer_data[0];
+    head_last = buffer_last[0];
+    for (int e = 1; e < BUFFER_DEPTH; e++) begin
+      if (buffer_head == 2'(e)) begin
+        head_data = buffer_data[e];
+        head_last = buffer_last[e];
+      end
+    end
+  end
+
   always_ff @(posedge output_clk) begin
     if (!buffer_empty) begin
-      srv_rd_data <= buffer_data[buffer_head];
-      srv_rd_last <= buffer_last[buffer_head];
+      srv_rd_data <= head_data;
+      srv_rd_last <= head_last;
     end else begin
       srv_rd_data <= read_data;
       srv_rd_last <= read_last_2;
