@@ -1,0 +1,82 @@
+# inputs
+set design vcu
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set netlist build/vcu/synth/vcu.v
+set sdc_file constraints/vcu_func.sdc
+set tile_lef build/vcu_tile/abstract/vcu_tile.lef
+set tile_lib build/vcu_tile/abstract/vcu_tile_ss.lib
+set result_dir build/vcu/layout
+set report_dir build/vcu/reports
+set vt_flavours {L R SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set die_aspect 2.0
+set tile_master vcu_tile
+set sram_master fakeram_256x128
+set tile_channel_max 12.0
+set spine_min_height 104.0
+set sram_row_margin 10.0
+set sram_row_halo 0.03
+set tile_row_gap 0.1
+set sram_channel_halo 1.0
+set sram_pair_channel 16.0
+set west_interface_width 10.0
+set feeder_width 40.0
+set merge_width 80.0
+set read_port_width 20.0
+set macro_track_pitch 0.048
+set vertex_sram_pattern *vertex_buffer*
+set survivor_sram_pattern *survivor_list*
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set west_pin_layers {M4 M6}
+set east_pin_layers {M4 M6}
+set tex_pin_layer M7
+set tex_outer_share 0.75
+set tex_edge_margin 2.0
+set tex_stage_depth 2.7
+set column_strip_depth 12.0
+
+# power grid
+set rail_width 0.018
+set spine_m5_width 0.12
+set spine_m5_pitch 5.4
+set spine_m6_width 0.288
+set spine_m6_pitch 5.4
+set mesh_m7_width 0.544
+set mesh_m7_pitch 10.8
+set mesh_m7_offset 2.7
+set mesh_m8_width 1.6
+set mesh_m8_pitch 21.6
+set mesh_m9_width 1.6
+set mesh_m9_pitch 21.6
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.114
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chains 8
+set scan_balance 0.10
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage_pattern *sync*.stage1*
+
+# placement
+set place_density 0.60
+set ocv_derate 0.05
+set sram_derate 0.10
+set placed_wns_limit 35
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set max_power_layer M9
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25}
+set cut_budget 0.70
