@@ -1,0 +1,67 @@
+TOP_BUILD ?= build/vcu
+TOP_NETLIST ?= $(TOP_BUILD)/synth/vcu.v
+TOP_SDC ?= constraints/vcu_func.sdc
+TOP_TILE_LEF ?= build/vcu_tile/abstract/vcu_tile.lef
+TOP_TILE_LIB ?= build/vcu_tile/abstract/vcu_tile_ss.lib
+TOP_THREADS := 8
+TOP_FLOW := flow/top
+TOP_LAYOUT := $(TOP_BUILD)/layout
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_LOGS := $(TOP_BUILD)/logs
+
+TOP_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+	TOP_RESULTS=$(TOP_LAYOUT) TOP_REPORTS=$(TOP_REPORTS)
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC)
+
+# one laypnr session a stage, its log kept and its wall time added to run_times.txt
+define top_run
+	@mkdir -p $(TOP_LOGS) $(TOP_LAYOUT) $(TOP_REPORTS)
+	@echo "laypnr $(1)"
+	@start=$$(date +%s); \
+	if $(TOP_ENV) laypnr -threads $(TOP_THREADS) -exit $(TOP_FLOW)/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_LOGS)/run_times.txt; \
+	else \
+		tail -20 $(TOP_LOGS)/$(1).log; exit 1; \
+	fi
+endef
+
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_FLOW)/1_floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+	$(call top_run,1_floorplan)
+
+$(TOP_LAYOUT)/2_power.odb: $(TOP_FLOW)/2_power.tcl $(TOP_COMMON) $(TOP_LAYOUT)/1_floorplan.odb
+	$(call top_run,2_power)
+
+$(TOP_LAYOUT)/3_scan_swap.odb: $(TOP_FLOW)/3_scan_swap.tcl $(TOP_COMMON) $(TOP_LAYOUT)/2_power.odb
+	$(call top_run,3_scan_swap)
+
+$(TOP_LAYOUT)/4_global_place.odb: $(TOP_FLOW)/4_global_place.tcl $(TOP_COMMON) $(TOP_LAYOUT)/3_scan_swap.odb
+	$(call top_run,4_global_place)
+
+$(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_FLOW)/5_scan_stitch.tcl $(TOP_COMMON) $(TOP_LAYOUT)/4_global_place.odb
+	$(call top_run,5_scan_stitch)
+
+$(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.def &: $(TOP_FLOW)/6_place.tcl $(TOP_COMMON) \
+		$(TOP_LAYOUT)/5_scan_stitch.odb
+	$(call top_run,6_place)
+
+$(TOP_LAYOUT)/7_global_route.odb $(TOP_REPORTS)/7_gcells.csv &: $(TOP_FLOW)/7_global_route.tcl $(TOP_COMMON) \
+		$(TOP_LAYOUT)/6_place.odb
+	$(call top_run,7_global_route)
+
+$(TOP_BUILD)/place.png: $(TOP_LAYOUT)/6_place.def $(TOP_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ TILE_LEF=$(TOP_TILE_LEF) \
+		openroad -no_init -no_splash -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/place_image.log 2>&1
+
+$(TOP_BUILD)/congestion.png: $(TOP_REPORTS)/7_gcells.csv scripts/congestion_image.py
+	python3 scripts/congestion_image.py $< $@
+
+.PHONY: top-floorplan top-place top-route top-images top-check top-early
+top-floorplan: $(TOP_LAYOUT)/2_power.odb
+top-place: $(TOP_LAYOUT)/6_place.odb
+top-route: $(TOP_LAYOUT)/7_global_route.odb
+top-images: $(TOP_BUILD)/place.png $(TOP_BUILD)/congestion.png
+top-check: $(TOP_LAYOUT)/6_place.def
+	python3 scripts/check_floorplan.py top --def $< --settings $(TOP_FLOW)/settings.tcl \
+		--lef $(TOP_TILE_LEF) --report $(TOP_REPORTS)/check_floorplan.rpt
+top-early: $(TOP_LAYOUT)/6_place.def
+	signoff run signoff/vcu.toml --early $<
