@@ -281,11 +281,30 @@ module vcu_vertex_buffer
       end
     end
 
+    // staged row that closes the head slot, registered to keep the slot compare off the start decision
+    // and held off for a cycle after a take, as the head is
+    logic stage_closing_next;
+    logic stage_head_q;
+
+    assign stage_closing_next = append_row ? open_rows_q == LAST_ROW && open_buffer_q == 1'(b)
+                                           : !open_block && stage_last_q && stage_valid_q[b] && !stage_fire[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_head_q <= 1'b0;
+      end else begin
+        stage_head_q <= stage_closing_next && (append_row ? open_slot_q : stage_slot_q) == read_slot_q[b]
+                        && !take[b];
+      end
+    end
+
     always_ff @(posedge clk) begin
       head_block_q <= slot_block;
     end
 
-    assign head_complete[b] = head_complete_q;
+    // a ninth row counts in the cycle of its write, because at L = 5 the writes have no cycle to spare,
+    // and the block's first read still comes a cycle after it
+    assign head_complete[b] = head_complete_q || (stage_head_q && !read_busy[b]);
     assign head_bad[b] = head_bad_q;
     assign head_block[b] = head_block_q;
     assign head_base[b] = read_base_q[b];
