@@ -32,24 +32,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "vcu_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/vcu_check_pkg.sv", "tb/vcu_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/vcu_check_pkg.sv",
+      "tb/vcu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/cull_cases.hex", "tests/cases/error_stream.hex"],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/cull_cases.hex",
+      "tests/cases/error_stream.hex"
+    ],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_core_reset",
+      "+test=enables",
+      "+test=errors",
+      "+test=rays_early",
+      "+test=burst"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vcu_model.py",
-  "macros": ["fakeram_256x128", "vcu_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "vcu_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/vcu_func.sdc"]},
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/vcu_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
