@@ -1,0 +1,158 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
+}
+
+# scan flops by place
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list $inst {*}[centre $inst]]
+  }
+}
+set flops [lsort -real -index 1 $flops]
+set total [llength $flops]
+if {$total < $scan_chains} { error "only $total scan flops" }
+
+# A chain runs south through the west half of its strip and back north
+# through the east half, in bands that alternate direction, so that it both
+# starts and ends near the pin field.
+proc snake {members south band} {
+  set rows {}
+  foreach member $members {
+    dict lappend rows [expr {int(floor([lindex $member 2] / $band))}] $member
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {$south} { set keys [lreverse $keys] }
+  set ordered {}
+  set east 1
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $rows $key]]
+    if {!$east} { set row [lreverse $row] }
+    lappend ordered {*}$row
+    set east [expr {!$east}]
+  }
+  return $ordered
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set west [lrange $strip 0 [expr {$half - 1}]]
+  set east [lrange $strip $half end]
+  set order [concat [snake $west 1 $scan_band] [snake $east 0 $scan_band]]
+  lappend chains [lmap member $order { lindex $member 0 }]
+}
+
+# no chain ends on the first stage of a synchronizer
+set chains [lmap chain $chains {
+  if {[string match $sync_first_stage [[lindex $chain end] getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  }
+  set chain
+}]
+
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} { error "no port $name" }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    $pin connect $net
+  }
+  return $net
+}
+
+proc free_port {name} {
+  set port [$::block findBTerm $name]
+  set net [$port getNet]
+  if {$net eq "NULL"} { return }
+  $port disconnect
+  set drivers {}
+  foreach pin [$net getITerms] { lappend drivers [$pin getInst] }
+  if {[llength [$net getBTerms]] == 0 && [llength $drivers] == 1} {
+    set tie [lindex $drivers 0]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# stitch QN to SI
+set index 0
+foreach chain $chains {
+  set previous [port_net "scan_in\[$index\]"]
+  foreach flop $chain {
+    set pin [$flop findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [output_net $flop]
+  }
+  set out "scan_out\[$index\]"
+  free_port $out
+  [$block findBTerm $out] connect $previous
+  incr index
+}
+
+proc chain_wire {chain} {
+  set length 0.0
+  set previous {}
+  foreach flop $chain {
+    set here [centre $flop]
+    if {[llength $previous]} {
+      set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+    }
+    set previous $here
+  }
+  return $length
+}
+
+set lengths [lmap chain $chains { llength $chain }]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest > 1.1 * $shortest} { error "scan chains of $shortest to $longest flops" }
+report_to scan_chains.rpt {
+  puts [format "%d scan flops in %d chains, %d to %d long (spread %.1f%%)" $total $scan_chains \
+    $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+  set index 0
+  foreach chain $chains {
+    puts [format "  chain %d: %4d flops, %6.0f um between flops, %s ... %s" $index [llength $chain] \
+      [chain_wire $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+  }
+}
+
+set listing [open [file join $build_dir scan_chains.txt] w]
+set index 0
+foreach chain $chains {
+  set position 0
+  foreach flop $chain {
+    puts $listing "$index $position [$flop getName]"
+    incr position
+  }
+  incr index
+}
+close $listing
+
+save_stage 5_scan_stitch
