@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+TILE_BUILD ?= build/vcu_tile
+TILE_SYNTH_NETLIST ?= $(TILE_BUILD)/synth/vcu_tile.v
+TILE_SDC ?= constraints/vcu_tile_func.sdc
+TILE_VIEWS_SDC ?= constraints/vcu_tile_views.sdc
+TILE_THREADS ?= 8
+TILE_FLOW := flow/tile
+TILE_SUMS := $(TILE_BUILD)/sums
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_HOOKS := tools/tile_hooks.tcl
+
+TILE_ENV := TILE_BUILD=$(TILE_BUILD) TILE_SYNTH_NETLIST=$(TILE_SYNTH_NETLIST) TILE_SDC=$(TILE_SDC) \
+	TILE_VIEWS_SDC=$(TILE_VIEWS_SDC) TILE_THREADS=$(TILE_THREADS) TILE_HOOKS=$(TILE_HOOKS)
+TILE_COMMON := $(TILE_FLOW)/common.tcl $(TILE_FLOW)/settings.tcl $(TILE_HOOKS) $(TILE_SDC)
+
+# A stage depends on the checksums of its inputs, which change only with their
+# content, so touching a file or rerunning an earlier stage to the same result
+# redoes nothing.
+tile_sums = $(addprefix $(TILE_SUMS)/,$(addsuffix .sum,$(1)))
+
+$(TILE_SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define tile_run
+	@mkdir -p $(TILE_LOGS)
+	@echo "laypnr $(1)"
+	@start=$$(date +%s); \
+	if $(TILE_ENV) laypnr -exit $(TILE_FLOW)/$(1).tcl > $(TILE_LOGS)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_LOGS)/run_times.txt; \
+	else \
+		tail -20 $(TILE_LOGS)/$(1).log; exit 1; \
+	fi
+endef
+
+$(TILE_BUILD)/1_floorplan.odb: $(call tile_sums,$(TILE_FLOW)/1_floorplan.tcl $(TILE_COMMON) $(TILE_SYNTH_NETLIST))
+	$(call tile_run,1_floorplan)
+
+$(TILE_BUILD)/2_power.odb: $(call tile_sums,$(TILE_FLOW)/2_power.tcl $(TILE_COMMON) $(TILE_BUILD)/1_floorplan.odb)
+	$(call tile_run,2_power)
+
+$(TILE_BUILD)/3_scan_swap.odb: $(call tile_sums,$(TILE_FLOW)/3_scan_swap.tcl $(TILE_COMMON) $(TILE_BUILD)/2_power.odb)
+	$(call tile_run,3_scan_swap)
+
+$(TILE_BUILD)/4_global_place.odb: $(call tile_sums,$(TILE_FLOW)/4_global_place.tcl $(TILE_COMMON) $(TILE_BUILD)/3_scan_swap.odb)
+	$(call tile_run,4_global_place)
+
+$(TILE_BUILD)/5_scan_stitch.odb: $(call tile_sums,$(TILE_FLOW)/5_scan_stitch.tcl $(TILE_COMMON) $(TILE_BUILD)/4_global_place.odb)
+	$(call tile_run,5_scan_stitch)
+
+$(TILE_BUILD)/6_place.odb $(TILE_BUILD)/place.def $(TILE_BUILD)/6_place.v &: $(call tile_sums,$(TILE_FLOW)/6_place.tcl $(TILE_FLOW)/path_groups.tcl $(TILE_COMMON) $(TILE_BUILD)/5_scan_stitch.odb)
+	$(call tile_run,6_place)
+
+$(TILE_BUILD)/7_trial_cts.odb: $(call tile_sums,$(TILE_FLOW)/7_trial_cts.tcl $(TILE_FLOW)/path_groups.tcl $(TILE_COMMON) $(TILE_BUILD)/6_place.odb)
+	$(call tile_run,7_trial_cts)
+
+# the placed netlist, with its scan chains, is the last one this part of the flow writes
+TILE_NETLIST := $(TILE_BUILD)/6_place.v
+
+TILE_ABSTRACT := $(TILE_BUILD)/abstract/vcu_tile.lef $(TILE_BUILD)/abstract/vcu_tile_ss.lib
+
+$(TILE_ABSTRACT) &: $(call tile_sums,$(TILE_FLOW)/8_abstract.tcl $(TILE_COMMON) $(TILE_VIEWS_SDC) $(TILE_BUILD)/7_trial_cts.odb)
+	$(call tile_run,8_abstract)
+
+$(TILE_BUILD)/place.png: $(TILE_BUILD)/place.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(TILE_LOGS)/place_image.log 2>&1
+
+.PHONY: tile-floorplan tile-place tile-cts tile-abstract tile-image tile-early
+tile-floorplan: $(TILE_BUILD)/2_power.odb
+tile-place: $(TILE_BUILD)/6_place.odb
+tile-cts: $(TILE_BUILD)/7_trial_cts.odb
+tile-abstract: $(TILE_ABSTRACT)
+tile-image: $(TILE_BUILD)/place.png
+tile-early: $(TILE_BUILD)/place.def
+	signoff run signoff/vcu_tile.toml --early $< --out build/signoff_early_tile
