@@ -106,4 +106,4 @@ The plan was reviewed against the requirements before design work, and every fau
      - A one-cycle ``apb_rst_n`` pulse reset the core end while the synchronized request was still high, so the core end repeated a completed write.
      - serious
      - The core end is held in reset for four more ``clk`` cycles after the synchronized release.
-     - ``vcu_tb +test=apb_reset`` with one-cycle pulses
+     - ``vcu_tb +test=apb_reset`` with one-cycle pulses. The race between the two synchronizers does not occur in a zero-delay simulation, so the run shows only that a write cut by a pulse takes effect once or not at all. The fix rests on the hold being longer than the request synchronizer's two stages.

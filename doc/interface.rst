@@ -241,6 +241,7 @@ Requests that meet
    feeder read and a queued row write on one buffer  the read goes first and the write waits, with no effect on the data
    row write and feeder read on one slot             cannot occur, because a slot is read only with all nine rows in and written
                                                      after its ninth row has been read
+   ninth row write and block start in one cycle      the block starts, and its first read follows in the next cycle
    APB write and core reset                          the internal reset in the cycle of the register access decides. If it is
                                                      asserted the access ends with ``apb_pslverr`` and no effect, otherwise
                                                      the write takes effect and a later reset restores the reset value
@@ -254,6 +255,11 @@ Requests that meet
                                                      free
    credit return and block start on one tile         both are counted
    ================================================  ==========================================================================
+
+Latency seen at the ports
+-------------------------
+
+The latency of the specification runs from a block's last row read to its first survivor write, both inside the block. At the ports it is seen as follows, with an idle feeder, ray records present and empty survivor lists. The ninth row of a block is written into its buffer one cycle after ``vtx_wr`` accepts it, the block's first row is read in the next cycle and row 8 floor(40/L) cycles after that, so row 8 is read 2 + floor(40/L) cycles after the ninth row is accepted (10 at L = 5). A survivor row written into a list appears at ``srv_rd_valid`` 3 cycles later (list swap, SRAM read and output register). The port-to-port latency from the acceptance of a lone block's ninth row to ``srv_rd_valid`` is therefore the latency plus 13 cycles at L = 5 (30 against 17).
 
 Integration
 -----------

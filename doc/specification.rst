@@ -16,7 +16,7 @@ The block is built at two levels. The tile is hardened once and placed eight tim
    clocks                 ``clk`` (core, 709 ps), ``apb_clk`` (APB, 5 ns), asynchronous
    resets                 ``rst_n`` and ``apb_rst_n``, active low, synchronous to their clocks
    modes                  ``func`` and ``shift``
-   sizing parameter       ``LANES`` (L) in ``vcu_pkg``, accepted range 2 to 5, planned 4
+   sizing parameter       ``LANES`` (L) in ``vcu_pkg``, accepted range 2 to 5, set to 5
    memory                 ``fakeram_256x128`` of the ASAP7 platform, behind ``vcu_sram``
    reference model        ``model/vcu_model.py``
    =====================  ===================================================================
@@ -130,7 +130,7 @@ Units and pipeline
    pass-through      top     ``tex_in`` to ``tex_out`` through two registers on ``clk``
    ================  ======  =================================================================================
 
-The feeder starts a block when all nine of its rows are in the buffer, all eight ray queues hold a record and every enabled tile has a free outcode buffer. At the start it samples the enable mask once, pops all eight records and sends the block, each tile's record with its first beat, to the enabled tiles only. With every tile disabled it still retires blocks and records. A malformed block is retired in its turn without a broadcast, once all eight queues hold a record. Blocks follow each other with no idle beat. A buffer slot is free for writing again once the feeder has read its ninth row.
+The feeder starts a block when all nine of its rows are in the buffer (a ninth row that is written in the cycle of the start counts, and the block's first read follows a cycle later), all eight ray queues hold a record and every enabled tile has a free outcode buffer. At the start it samples the enable mask once, pops all eight records and sends the block, each tile's record with its first beat, to the enabled tiles only. With every tile disabled it still retires blocks and records. A malformed block is retired in its turn without a broadcast, once all eight queues hold a record. Blocks follow each other with no idle beat. A buffer slot is free for writing again once the feeder has read its ninth row.
 
 Throughput
 ~~~~~~~~~~
@@ -147,6 +147,8 @@ Each tile finishes one ray-block pair every ceil(45/L) cycles, the block period.
    4   12                   1
    5   9                    0
    ==  ===================  =====================
+
+LANES is set to 5. The first synthesis at L = 4 gave about 15,000 cells a tile and 55,000 for the top's own logic, far below the estimate of 39,000 a tile, and L = 5 comes nearest the estimates. The run record "First synthesis and the choice of LANES" gives the counts. At L = 5 the feeder reads a row in every cycle, so the write side has exactly the other buffer's block period to write the next block, and the start in the cycle of the ninth row's write is what keeps the block period at 9.
 
 Latency
 ~~~~~~~
@@ -194,7 +196,7 @@ With two buffers the loop closes at L = 2 only and at L = 3 with no margin. Thre
 Queue depths
 ~~~~~~~~~~~~
 
-The queues behind the cull tree are sized against a drain of one record per tile per cycle, which is the rate the merge network gives each tile when all eight are busy. The compaction's four a cycle does not set the depth. Throughput is promised for every survivor pattern in which no tile has more than four block periods' worth of survivors in any four consecutive blocks (48 at L = 4). The largest burst of that kind is 48, 0, 0, 0 in every tile.
+The queues behind the cull tree are sized against a drain of one record per tile per cycle, which is the rate the merge network gives each tile when all eight are busy. The compaction's four a cycle does not set the depth. Throughput is promised for every survivor pattern in which no tile has more than four block periods' worth of survivors in any four consecutive blocks (48 at L = 4). The largest burst of that kind is 48, 0, 0, 0 in every tile. At L = 5 the largest such burst is 36, 0, 0, 0. A heavier pattern is drained at one record a tile a cycle, so 48, 0, 0, 0 at L = 5 takes 12 cycles a block, which the testbench checks as well.
 
 In that pattern at L = 4 the mask of the 48-survivor block enters the compaction at cycle 0. The compaction sends four records a cycle until the tile's merge queue of 16 is full, after about five cycles, and one a cycle after that, so it releases the mask at about cycle 33 and the queue drains by cycle 48. The masks of the next two blocks arrive at cycles 12 and 24 and wait, and the third arrives at 36 after the burst mask has left. At most three masks are held against the mask queue's four, and the next burst arrives at cycle 48 to an empty queue. The cull tree therefore always finds room for a mask, returns its credit at once, and the feeder keeps the block period. The merge queue's 16 entries also cover the round trip of its credits (``srv_credit``) of about six cycles, so a tile drained at one record a cycle never waits for a credit.
 
