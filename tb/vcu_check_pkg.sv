@@ -410,6 +410,26 @@ package vcu_check_pkg;
       longint sy;
       longint a;
       int step [2];
+      // Any shear that is a multiple of 16 reaches an exact zero with dz = 16384 k, so that the
+      // multiplier's carry patterns vary as well as the operands.
+      if (below(2)) begin
+        sx = 16 * longint'(between(-2048, 2047));
+        sy = 16 * longint'(between(-2048, 2047));
+        opx = 16 * longint'(between(20000, 45000));
+        opy = 16 * longint'(between(20000, 45000));
+        opz = 16 * longint'(between(20000, 45000));
+        for (int v = 0; v < VERTICES; v++) begin
+          a = longint'(between(-8, 8));
+          step[0] = below(2) ? between(-1, 1) : 0;
+          step[1] = below(2) ? between(-1, 1) : 0;
+          block.vertices[VERTEX_BITS*v +: VERTEX_BITS] = placed(perm, int'(opx / 16 + sx / 16 * a) + step[0],
+                                                                int'(opy / 16 + sy / 16 * a) + step[1],
+                                                                int'(opz / 16 + 1024 * a));
+        end
+        block.ray = permuted_ray(perm, opx, opy, opz, sx, sy, below(4095));
+        block.index = new_index();
+        return block;
+      end
       opx = 16 * longint'(below(2000));
       opy = 16 * longint'(below(2000));
       opz = 16 * longint'(below(2000));
