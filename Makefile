@@ -32,8 +32,8 @@ floorplan-check: tile-check top-check
 ci: ci-design ci-flow ci-early ci-eq ci-floorplan
 
 ci-design:
-	signoff run signoff/vcu_tile.toml --only lock,design,bench --out build/ci/tile
-	signoff run signoff/vcu.toml --only lock,design,bench --out build/ci/top
+	signoff run signoff/vcu_tile.toml --only lock,design,bench,mutants --out build/ci/tile
+	signoff run signoff/vcu.toml --only lock,design,bench,mutants --out build/ci/top
 
 ci-flow: place
 
