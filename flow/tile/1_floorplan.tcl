@@ -54,10 +54,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   dict lappend buses $bus [list $index $name]
 }
 foreach bus [dict keys $buses] {
-  if {$bus ni $pin_order} { error "port $bus has no place in pin_order" }
+  if {$bus ni $pin_order && $bus ni $pin_corner_order} { error "port $bus has no place in pin_order" }
 }
 
 set ordered {}
+set corner_pins {}
+foreach bus $pin_corner_order {
+  if {![dict exists $buses $bus]} { error "pin_corner_order names $bus, which the netlist lacks" }
+  foreach bit [lsort -integer -index 0 [dict get $buses $bus]] { lappend corner_pins [lindex $bit 1] }
+}
 foreach bus $pin_order {
   if {![dict exists $buses $bus]} { error "pin_order names $bus, which the netlist lacks" }
   foreach bit [lsort -integer -index 0 [dict get $buses $bus]] { lappend ordered [lindex $bit 1] }
@@ -73,18 +78,31 @@ for {set shift -120} {$shift <= 20} {incr shift} {
   if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $slots] }
 }
 set slots [lindex $best 1]
-if {[lindex $slots 0] < 2.0 || [lindex $slots end] > $die_width - 2.0} {
+
+# The scan ports leave the field for the west corner of the edge, because the top's
+# scan ports are on its west edge and the eastern tiles' chains cross the whole die.
+set corner_slots [pin_slots [expr {int(ceil(($pin_corner_x - $pin_track_offset) / $pin_track_pitch))}] \
+  [llength $corner_pins]]
+if {[lindex $corner_slots 0] < 2.0 || [lindex $slots end] > $die_width - 2.0
+    || [lindex $corner_slots end] + 2.0 > [lindex $slots 0]} {
   error "pin field does not fit the north edge"
 }
 
 set pin_y [expr {$die_height - [lindex $pin_size 1] / 2.0}]
-foreach name $ordered x $slots {
+foreach name [concat $corner_pins $ordered] x [concat $corner_slots $slots] {
   place_pin -pin_name $name -layer $pin_layer -location [list $x $pin_y] -pin_size $pin_size
 }
 
 report_to pins.rpt {
   puts [format "pin field on %s, north edge: x %.3f to %.3f um (%d pins)" $pin_layer \
     [lindex $slots 0] [lindex $slots end] [llength $slots]]
+  set index 0
+  foreach bus $pin_corner_order {
+    set width [llength [dict get $buses $bus]]
+    puts [format "  %-12s %4d  x %8.3f to %8.3f, west corner" $bus $width [lindex $corner_slots $index] \
+      [lindex $corner_slots [expr {$index + $width - 1}]]]
+    incr index $width
+  }
   set index 0
   foreach bus $pin_order {
     set width [llength [dict get $buses $bus]]

@@ -17,9 +17,67 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst {*}[centre $inst]]
   }
 }
-set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
-if {$total < $scan_chains} { error "only $total scan flops" }
+if {$total < 3 * $scan_chains} { error "only $total scan flops" }
+
+# chain ends
+# Each chain starts at the free flop nearest its scan_in pin and ends near its
+# scan_out pin, so that neither port path crosses the tile. The last flop also
+# counts the span of its own loads, since a flop that drives a long net has a slow
+# clock-to-output arc. No chain ends on the first stage of a synchronizer.
+proc load_span {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} { return 0.0 }
+  lassign [centre $inst] west south
+  set east $west
+  set north $south
+  foreach pin [$net getITerms] {
+    lassign [centre [$pin getInst]] x y
+    set west [expr {min($west, $x)}]
+    set east [expr {max($east, $x)}]
+    set south [expr {min($south, $y)}]
+    set north [expr {max($north, $y)}]
+  }
+  expr {$east - $west + $north - $south}
+}
+
+proc pin_centre {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} { error "no port $name" }
+  set box [$port getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
+}
+
+proc take_nearest {name {avoid ""} {load_weight 0.0}} {
+  lassign [pin_centre $name] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach member $::flops {
+    set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+    if {$load_weight > 0 && $distance < $::scan_tail_reach} {
+      set distance [expr {$distance + $load_weight * [load_span [lindex $member 0]]}]
+    }
+    if {($best < 0 || $distance < $best_distance)
+        && ($avoid eq "" || ![string match $avoid [[lindex $member 0] getName]])} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set member [lindex $::flops $best]
+  set ::flops [lreplace $::flops $best $best]
+  return $member
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend tails [take_nearest "scan_out\[$chain\]" $sync_first_stage $scan_tail_load_weight]
+  lappend heads [take_nearest "scan_in\[$chain\]"]
+}
+set flops [lsort -real -index 1 $flops]
+set inner [llength $flops]
 
 # A chain runs south through the west half of its strip and back north
 # through the east half, in bands that alternate direction, so that it both
@@ -44,23 +102,16 @@ proc snake {members south band} {
 
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $total / $scan_chains}]
-  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set first [expr {$chain * $inner / $scan_chains}]
+  set last [expr {($chain + 1) * $inner / $scan_chains - 1}]
   set strip [lrange $flops $first $last]
   set half [expr {[llength $strip] / 2}]
   set west [lrange $strip 0 [expr {$half - 1}]]
   set east [lrange $strip $half end]
-  set order [concat [snake $west 1 $scan_band] [snake $east 0 $scan_band]]
+  set order [concat [list [lindex $heads $chain]] [snake $west 1 $scan_band] [snake $east 0 $scan_band] \
+    [list [lindex $tails $chain]]]
   lappend chains [lmap member $order { lindex $member 0 }]
 }
-
-# no chain ends on the first stage of a synchronizer
-set chains [lmap chain $chains {
-  if {[string match $sync_first_stage [[lindex $chain end] getName]]} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-  }
-  set chain
-}]
 
 proc port_net {name} {
   set port [$::block findBTerm $name]
@@ -139,6 +190,18 @@ report_to scan_chains.rpt {
   foreach chain $chains {
     puts [format "  chain %d: %4d flops, %6.0f um between flops, %s ... %s" $index [llength $chain] \
       [chain_wire $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+  }
+  puts "chain ends, distance from the port in um"
+  set index 0
+  foreach chain $chains {
+    set ends {}
+    foreach {port flop} [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" [lindex $chain end]] {
+      lassign [pin_centre $port] x y
+      lassign [centre $flop] flop_x flop_y
+      lappend ends [format "%s %.1f" $port [expr {abs($flop_x - $x) + abs($flop_y - $y)}]]
+    }
+    puts [format "  chain %d: %s, last flop's loads span %.1f" $index [join $ends {, }] [load_span [lindex $chain end]]]
     incr index
   }
 }

@@ -14,6 +14,41 @@ optimize_mirroring
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# fast chain ends
+# The scan outputs meet the tile's own budget easily, so repair leaves them alone,
+# but their arc is the start of the top's longest port paths. The last flop of each
+# chain and its port buffer are made fast by hand.
+proc net_driver {net} {
+  if {$net eq "NULL"} { return NULL }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return NULL
+}
+set db [ord::get_db]
+set resized 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set buffer [net_driver [$port getNet]]
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[$port getName] has no port buffer"
+  }
+  set flop [net_driver [[$buffer findITerm A] getNet]]
+  while {$flop ne "NULL" && [regexp {^(BUF|INV)} [[$flop getMaster] getName]]} {
+    set flop [net_driver [[$flop findITerm A] getNet]]
+  }
+  if {$flop eq "NULL" || ![string match SDFH* [[$flop getMaster] getName]]} {
+    error "[$port getName] does not come from a scan flop ([expr {$flop eq "NULL" ? "no driver" : [[$flop getMaster] getName]}])"
+  }
+  $flop swapMaster [$db findMaster $scan_tail_flop]
+  $buffer swapMaster [$db findMaster $scan_port_buffer]
+  # later repairs would size the buffer down again, since the tile's own budget is met
+  $buffer setDoNotTouch 1
+  incr resized
+}
+puts "chain ends resized: $resized"
+
 detailed_placement
 check_placement
 

@@ -28,9 +28,12 @@ set pin_tracks_apart 2
 set pin_size {0.024 0.4}
 # buses west to east along the north edge, with clk near the middle
 set pin_order {
-  scan_out srv_data srv_valid srv_credit bc_credit ray_data clk
-  rst_n bc_valid bc_first bc_block bc_vertex scan_en scan_in
+  srv_data srv_valid srv_credit bc_credit ray_data clk
+  rst_n bc_valid bc_first bc_block bc_vertex scan_en
 }
+# buses placed apart at the west corner of the north edge
+set pin_corner_order {scan_out scan_in}
+set pin_corner_x 2.0
 
 # power grid
 set rail_width 0.018
@@ -49,6 +52,11 @@ set scan_chains 8
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
 set scan_twin {SDFHx%s_ASAP7_75t_%s}
 set scan_band 4.32
+# the last flop of a chain is looked for within this reach of its scan_out pin
+set scan_tail_reach 20.0
+set scan_tail_load_weight 2.0
+set scan_tail_flop SDFHx2_ASAP7_75t_SL
+set scan_port_buffer BUFx6f_ASAP7_75t_SL
 set sync_first_stage {*sync*.stage1*}
 
 # placement

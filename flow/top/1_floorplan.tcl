@@ -146,7 +146,11 @@ set rows_bottom [expr {$first_row * $row_height}]
 set rows_top [expr {$end_row * $row_height}]
 set fence_bottom [expr {$rows_bottom + $tex_depth + $strip}]
 set fence_top [expr {$rows_top - $tex_depth - $strip}]
+set band_bottom [expr {$rows_bottom + $tex_depth}]
+set band_top [expr {$rows_top - $tex_depth}]
+set west_end [expr {$vertex_x - [dbu $sram_channel_halo]}]
 set regions [list \
+  apb [list [list 0 $band_bottom $west_end $band_top]] {u_apb.} \
   tex_north [list [list 0 [expr {$rows_top - $tex_depth}] $tex_west_end $rows_top] \
                   [list $tex_east_start [expr {$rows_top - $tex_depth}] $die_width $rows_top]] \
     {u_passthrough.u_north.} \
@@ -231,6 +235,24 @@ foreach {region boxes prefixes} $regions {
   puts "floorplan: region $region holds [llength [dict get $members $region]] cells"
 }
 
+# soft blockages
+# The placer keeps its cells out of the mouths of the SRAM pair channels, which carry the wires of the
+# SRAM pins into the rows above and below the groups.
+set sram_top [expr {$sram_y + $sram_height}]
+set soft_boxes {}
+foreach {y0 y1} [list $band_bottom $sram_y $sram_top $band_top] {
+  foreach group_x [list $vertex_x $survivor_x] {
+    foreach offset [list $sram_width [expr {3 * $sram_width + $pair_channel}]] {
+      set channel_west [expr {$group_x + $offset}]
+      lappend soft_boxes [list $channel_west $y0 [expr {$channel_west + $pair_channel}] $y1]
+    }
+  }
+}
+foreach box $soft_boxes {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+
 # pins
 # Every west interface lands between the tiles' edges, and clk sits on the spine's centre line. The texture
 # bus enters north and leaves south at the same x over the outer three quarters of the width, so that it runs
@@ -294,6 +316,9 @@ foreach {region boxes prefixes} $regions {
   foreach box $boxes {
     puts $report [format "region %-13s %9.3f %9.3f %9.3f %9.3f" $region {*}[lmap value $box {um $value}]]
   }
+}
+foreach box $soft_boxes {
+  puts $report [format "soft blockage %9.3f %9.3f %9.3f %9.3f" {*}[lmap value $box {um $value}]]
 }
 foreach {zone zone_west zone_east} [list vertex $vertex_x $vertex_end feeder $vertex_end $feeder_end \
     columns_west $feeder_end $merge_west merge $merge_west $merge_east columns_east $merge_east $survivor_x \

@@ -27,6 +27,8 @@ close $report
 report_checks -path_delay max -format end -group_path_count 10 -digits 1 >> $report_dir/6_place.rpt
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew capacitance fanout} \
   -digits 1 > $report_dir/6_place_paths.rpt
+report_checks -path_delay max -to [get_pins -quiet u_merge.available*/D] -group_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/6_place_merge.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $report_dir/6_place_hold.rpt
 report_design_area > $report_dir/6_place_area.rpt
 report_units $report_dir/6_place_units.rpt

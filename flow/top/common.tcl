@@ -42,6 +42,21 @@ proc load_stage {stage} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   load_power_layer_rc
+  run_hook settings
+}
+
+# Settings of one tool alone live in a hook file outside the flow, named by TOP_HOOKS, with one proc for
+# each point (hook_settings).
+proc run_hook {point} {
+  if {![info exists ::env(TOP_HOOKS)] || $::env(TOP_HOOKS) eq ""} {
+    return
+  }
+  if {[info commands hook_$point] eq ""} {
+    uplevel #0 [list source $::env(TOP_HOOKS)]
+  }
+  if {[info commands hook_$point] ne ""} {
+    uplevel #0 hook_$point
+  }
 }
 
 # M4 and M6 keep a smaller reserve than the layers with pins, since most of their east-west wires run over
