@@ -25,14 +25,15 @@ $(TILE_SUMS)/%.sum: %
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# $(1) is the stage, $(2) a name for its log when one stage runs more than once, $(3) more environment
 define tile_run
 	@mkdir -p $(TILE_LOGS)
-	@echo "laypnr $(1)"
+	@echo "laypnr $(or $(2),$(1))"
 	@start=$$(date +%s); \
-	if $(TILE_ENV) laypnr -exit $(TILE_FLOW)/$(1).tcl > $(TILE_LOGS)/$(1).log 2>&1; then \
-		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_LOGS)/run_times.txt; \
+	if $(TILE_ENV) $(3) laypnr -exit $(TILE_FLOW)/$(1).tcl > $(TILE_LOGS)/$(or $(2),$(1)).log 2>&1; then \
+		echo "$(or $(2),$(1)) $$(( $$(date +%s) - start )) s" >> $(TILE_LOGS)/run_times.txt; \
 	else \
-		tail -20 $(TILE_LOGS)/$(1).log; exit 1; \
+		tail -20 $(TILE_LOGS)/$(or $(2),$(1)).log; exit 1; \
 	fi
 endef
 
@@ -60,20 +61,33 @@ $(TILE_BUILD)/7_trial_cts.odb: $(call tile_sums,$(TILE_FLOW)/7_trial_cts.tcl $(T
 # the placed netlist, with its scan chains, is the last one this part of the flow writes
 TILE_NETLIST := $(TILE_BUILD)/6_place.v
 
-TILE_ABSTRACT := $(TILE_BUILD)/abstract/vcu_tile.lef $(TILE_BUILD)/abstract/vcu_tile_ss.lib
+TILE_ABSTRACT_INPUTS := $(call tile_sums,$(TILE_FLOW)/8_abstract.tcl $(TILE_COMMON) $(TILE_VIEWS_SDC) \
+	$(TILE_BUILD)/7_trial_cts.odb)
+TILE_ABSTRACT := $(TILE_BUILD)/abstract/vcu_tile.lef $(TILE_BUILD)/abstract/vcu_tile_ss.lib \
+	$(TILE_BUILD)/abstract/vcu_tile_tt.lib $(TILE_BUILD)/abstract/vcu_tile_ff.lib
 
-$(TILE_ABSTRACT) &: $(call tile_sums,$(TILE_FLOW)/8_abstract.tcl $(TILE_COMMON) $(TILE_VIEWS_SDC) $(TILE_BUILD)/7_trial_cts.odb)
-	$(call tile_run,8_abstract)
+# the LEF comes with the slow view; each corner's view is written in a session of its own
+$(TILE_BUILD)/abstract/vcu_tile.lef $(TILE_BUILD)/abstract/vcu_tile_ss.lib &: $(TILE_ABSTRACT_INPUTS)
+	$(call tile_run,8_abstract,8_abstract_ss,TILE_CORNER=SS)
+
+$(TILE_BUILD)/abstract/vcu_tile_tt.lib: $(TILE_ABSTRACT_INPUTS)
+	$(call tile_run,8_abstract,8_abstract_tt,TILE_CORNER=TT)
+
+$(TILE_BUILD)/abstract/vcu_tile_ff.lib: $(TILE_ABSTRACT_INPUTS)
+	$(call tile_run,8_abstract,8_abstract_ff,TILE_CORNER=FF)
 
 $(TILE_BUILD)/place.png: $(TILE_BUILD)/place.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(TILE_LOGS)/place_image.log 2>&1
 
-.PHONY: tile-floorplan tile-place tile-cts tile-abstract tile-image tile-early
+.PHONY: tile-floorplan tile-place tile-cts tile-abstract tile-image tile-check tile-early
 tile-floorplan: $(TILE_BUILD)/2_power.odb
 tile-place: $(TILE_BUILD)/6_place.odb
 tile-cts: $(TILE_BUILD)/7_trial_cts.odb
 tile-abstract: $(TILE_ABSTRACT)
 tile-image: $(TILE_BUILD)/place.png
+tile-check: $(TILE_BUILD)/place.def
+	python3 scripts/check_floorplan.py tile --def $< --settings $(TILE_FLOW)/settings.tcl \
+		--report $(TILE_BUILD)/reports/check_floorplan.rpt
 tile-early: $(TILE_BUILD)/place.def
 	signoff run signoff/vcu_tile.toml --early $< --out build/signoff_early_tile

@@ -8,10 +8,24 @@ TOP_FLOW := flow/top
 TOP_LAYOUT := $(TOP_BUILD)/layout
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
+TOP_SUMS := $(TOP_BUILD)/sums
+TOP_HOOKS := tools/top_hooks.tcl
+
+# set to 1 to stop the flow after placement when the placed worst slack misses the limit
+TOP_STOP_ON_SLACK ?= 0
 
 TOP_ENV := TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
-	TOP_RESULTS=$(TOP_LAYOUT) TOP_REPORTS=$(TOP_REPORTS)
-TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC)
+	TOP_RESULTS=$(TOP_LAYOUT) TOP_REPORTS=$(TOP_REPORTS) TOP_HOOKS=$(TOP_HOOKS)
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC)
+
+# Stages depend on checksums of their inputs, as in the tile's rules, so that only a
+# change of content redoes a stage.
+top_sums = $(addprefix $(TOP_SUMS)/,$(addsuffix .sum,$(1)))
+
+$(TOP_SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # one laypnr session a stage, its log kept and its wall time added to run_times.txt
 define top_run
@@ -25,43 +39,56 @@ define top_run
 	fi
 endef
 
-$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_FLOW)/1_floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+# The placement stage writes its verdict on the first line of 6_place.rpt; the
+# check runs apart from the stage, so that a miss keeps the placed database.
+define top_slack_check
+	@if [ "$(TOP_STOP_ON_SLACK)" = 1 ] && ! head -1 $(TOP_REPORTS)/6_place.rpt | grep -q ': met$$'; then \
+		head -1 $(TOP_REPORTS)/6_place.rpt; echo "placed worst slack misses the limit"; exit 1; \
+	fi
+endef
+
+$(TOP_LAYOUT)/1_floorplan.odb: $(call top_sums,$(TOP_FLOW)/1_floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) \
+		$(TOP_TILE_LEF) $(TOP_TILE_LIB))
 	$(call top_run,1_floorplan)
 
-$(TOP_LAYOUT)/2_power.odb: $(TOP_FLOW)/2_power.tcl $(TOP_COMMON) $(TOP_LAYOUT)/1_floorplan.odb
+$(TOP_LAYOUT)/2_power.odb: $(call top_sums,$(TOP_FLOW)/2_power.tcl $(TOP_COMMON) $(TOP_LAYOUT)/1_floorplan.odb)
 	$(call top_run,2_power)
 
-$(TOP_LAYOUT)/3_scan_swap.odb: $(TOP_FLOW)/3_scan_swap.tcl $(TOP_COMMON) $(TOP_LAYOUT)/2_power.odb
+$(TOP_LAYOUT)/3_scan_swap.odb: $(call top_sums,$(TOP_FLOW)/3_scan_swap.tcl $(TOP_COMMON) $(TOP_LAYOUT)/2_power.odb)
 	$(call top_run,3_scan_swap)
 
-$(TOP_LAYOUT)/4_global_place.odb: $(TOP_FLOW)/4_global_place.tcl $(TOP_COMMON) $(TOP_LAYOUT)/3_scan_swap.odb
+$(TOP_LAYOUT)/4_global_place.odb: $(call top_sums,$(TOP_FLOW)/4_global_place.tcl $(TOP_COMMON) \
+		$(TOP_LAYOUT)/3_scan_swap.odb)
 	$(call top_run,4_global_place)
 
-$(TOP_LAYOUT)/5_scan_stitch.odb: $(TOP_FLOW)/5_scan_stitch.tcl $(TOP_COMMON) $(TOP_LAYOUT)/4_global_place.odb
+$(TOP_LAYOUT)/5_scan_stitch.odb: $(call top_sums,$(TOP_FLOW)/5_scan_stitch.tcl $(TOP_COMMON) \
+		$(TOP_LAYOUT)/4_global_place.odb)
 	$(call top_run,5_scan_stitch)
 
-$(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.def &: $(TOP_FLOW)/6_place.tcl $(TOP_COMMON) \
-		$(TOP_LAYOUT)/5_scan_stitch.odb
+$(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.def $(TOP_REPORTS)/6_place.rpt &: $(call top_sums,$(TOP_FLOW)/6_place.tcl \
+		$(TOP_COMMON) $(TOP_LAYOUT)/5_scan_stitch.odb)
 	$(call top_run,6_place)
 
-$(TOP_LAYOUT)/7_global_route.odb $(TOP_REPORTS)/7_gcells.csv &: $(TOP_FLOW)/7_global_route.tcl $(TOP_COMMON) \
-		$(TOP_LAYOUT)/6_place.odb
+$(TOP_LAYOUT)/7_global_route.odb $(TOP_REPORTS)/7_gcells.csv &: $(call top_sums,$(TOP_FLOW)/7_global_route.tcl \
+		$(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb)
+	$(top_slack_check)
 	$(call top_run,7_global_route)
 
-$(TOP_BUILD)/place.png: $(TOP_LAYOUT)/6_place.def $(TOP_FLOW)/image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ TILE_LEF=$(TOP_TILE_LEF) \
+$(TOP_BUILD)/place.png: $(call top_sums,$(TOP_LAYOUT)/6_place.def $(TOP_FLOW)/image.tcl $(TOP_TILE_LEF))
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_LAYOUT)/6_place.def LAYOUT_IMAGE=$@ TILE_LEF=$(TOP_TILE_LEF) \
 		openroad -no_init -no_splash -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/place_image.log 2>&1
 
-$(TOP_BUILD)/congestion.png: $(TOP_REPORTS)/7_gcells.csv scripts/congestion_image.py
-	python3 scripts/congestion_image.py $< $@
+$(TOP_BUILD)/congestion.png: $(call top_sums,$(TOP_REPORTS)/7_gcells.csv scripts/congestion_image.py)
+	python3 scripts/congestion_image.py $(TOP_REPORTS)/7_gcells.csv $@
 
 .PHONY: top-floorplan top-place top-route top-images top-check top-early
 top-floorplan: $(TOP_LAYOUT)/2_power.odb
 top-place: $(TOP_LAYOUT)/6_place.odb
+	$(top_slack_check)
 top-route: $(TOP_LAYOUT)/7_global_route.odb
 top-images: $(TOP_BUILD)/place.png $(TOP_BUILD)/congestion.png
 top-check: $(TOP_LAYOUT)/6_place.def
 	python3 scripts/check_floorplan.py top --def $< --settings $(TOP_FLOW)/settings.tcl \
 		--lef $(TOP_TILE_LEF) --report $(TOP_REPORTS)/check_floorplan.rpt
 top-early: $(TOP_LAYOUT)/6_place.def
-	signoff run signoff/vcu.toml --early $<
+	signoff run signoff/vcu.toml --early $< --out build/signoff_early_top
