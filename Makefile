@@ -14,7 +14,7 @@ TILE_PLACED_DEF := build/vcu_tile/place.def
 TOP_PLACED_DEF := build/vcu/layout/6_place.def
 TILE_VIEWS := $(addprefix build/vcu_tile/abstract/vcu_tile_,ss.lib tt.lib ff.lib)
 
-.PHONY: lint synth eq place floorplan-check ci ci-design ci-flow ci-early ci-eq ci-floorplan
+.PHONY: lint synth eq place floorplan-check ci ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan
 
 lint: lint-rtl
 
@@ -29,13 +29,17 @@ floorplan-check: tile-check top-check
 
 # continuous integration
 # every sign-off run gets a folder of its own, since a run empties its folder first
-ci: ci-design ci-flow ci-early ci-eq ci-floorplan
+ci: ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan
 
 ci-design:
 	signoff run signoff/vcu_tile.toml --only lock,design,bench,mutants --out build/ci/tile
 	signoff run signoff/vcu.toml --only lock,design,bench,mutants --out build/ci/top
 
 ci-flow: place
+
+# negative placed slack passes only where signoff/pending lists it
+ci-slack: ci-flow
+	python3 scripts/check_slack.py
 
 ci-early: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF) $(TILE_VIEWS)
 	signoff run signoff/vcu_tile.toml --early $(TILE_PLACED_DEF) --out build/ci/tile-early

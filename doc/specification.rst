@@ -214,15 +214,16 @@ In ``shift`` mode both clock ports are driven at 10 ns, ``scan_en`` is 1 and eve
 Floorplan
 ---------
 
-.. |tile_cells| replace:: 39,000
-.. |cell_area| replace:: 0.11 um\ :sup:`2`
-.. |tile_area| replace:: 8,300 um\ :sup:`2`
-.. |tile_width| replace:: 116 um
-.. |tile_height| replace:: 71.5 um
-.. |channel| replace:: 10 um
-.. |die_width| replace:: 494 um
-.. |die_height| replace:: 247 um
-.. |figures_source| replace:: the first estimate
+.. |synth_area| replace:: 2,684 um\ :sup:`2`
+.. |placed_area| replace:: 3,179 um\ :sup:`2`
+.. |tile_area| replace:: 5,120 um\ :sup:`2`
+.. |tile_width| replace:: 101.952 um
+.. |tile_height| replace:: 52.380 um
+.. |channel| replace:: 4.464 um
+.. |die_width| replace:: 421.2 um
+.. |die_height| replace:: 210.6 um
+.. |figures_source| replace:: the trial placement of the tile at LANES = 5
+.. |spine| replace:: 105.84 um
 
 The outline is 2:1 with four tiles above and four below an east-west spine. The tiles are at most 12 um apart and flush with the die edge. The north row is the south row mirrored about the x axis (MX), so every tile's pins lie on its spine-facing edge.
 
@@ -235,7 +236,7 @@ With A the tile's area at 62% utilization, w and h its width and height, c the c
 
    w\,h = A, \qquad 4w + 3c = 2\,(2h + s)
 
-A counts the cells of the routed tile, so it is 1.2 times the synthesized area divided by 0.62, which covers the clock tree, timing repair and scan growth from the netlist to the routed tile. The figures in this section are those of |figures_source| (|tile_cells| cells of about |cell_area|), with s = 104 um and c = |channel|. The floorplan script recomputes them from the trial placement, the run records hold the result, and the substitution definitions at the head of this section are the one place where they are updated.
+A counts the cells of the routed tile, so it is taken from a trial placement with scan flops, clock tree and timing repair, not from synthesis, and divided by 0.62. The plan's first estimate (39,000 cells of about 0.11 um\ :sup:`2`, A = 8,300 um\ :sup:`2`, a tile of about 116 x 72 um and a die of about 494 x 247 um) was replaced by |figures_source|: the synthesized tile of |synth_area| grew to |placed_area| (1.18 times) with the trial clock tree and repair, which gives the core area A below. The run record "Tile outline from the trial placement" holds the figures, and the substitution definitions at the head of this section are the one place where they are updated.
 
 .. table:: Floorplan figures
 
@@ -246,11 +247,11 @@ A counts the cells of the routed tile, so it is 1.2 times the synthesized area d
    tile width w          |tile_width|
    tile height h         |tile_height|
    channel c             |channel|
-   spine height s        104 um
+   spine height s        |spine|
    die                   |die_width| x |die_height|
    ====================  ==============
 
-The floorplan script rounds the tile to the row (0.27 um) and site (0.054 um) grid and keeps every channel at or below 12 um.
+The floorplan scripts round the tile to the row (0.27 um) and site (0.054 um) grid, and round the spine up from 104 um to |spine| so that the die stays on the row grid and the east tiles' pins stay on track with every channel at or below 12 um. The tile's die includes a 0.54 um margin round its core (1.08 um at the pin edge).
 
 Spine
 ~~~~~
