@@ -908,6 +908,51 @@ module vcu_tb;
     expect_read(12'h00c, '0, "unmapped 0x00c");
   endtask
 
+  // Unmapped addresses read 0 and ignore writes. Each register address is also tried with every word
+  // address bit above the map set, so that a decoder dropping one of those bits reads or writes the register.
+  task automatic check_unmapped();
+    logic [11:0] holes [$];
+    logic [11:0] mapped [5];
+    logic [11:0] address;
+    bit error;
+
+    if (board.flags == '0) begin
+      fail("no error flag is set, so a write landing on ERROR would go unseen");
+    end
+    holes = '{12'h00c, 12'h030, 12'h034, 12'h03c, 12'hffc};
+    mapped = '{ADDR_ENABLE, ADDR_ERROR, ADDR_COUNT_ALL, ADDR_COUNT_TILE, ADDR_COUNT_TILE + 12'h01c};
+    for (int b = 6; b < 12; b++) begin
+      foreach (mapped[m]) begin
+        holes.push_back(mapped[m] | 12'(1 << b));
+      end
+    end
+
+    @(posedge apb_clk);
+    apb_write(ADDR_ENABLE, 32'h0000_00a5, error);
+    if (error) begin
+      fail("ENABLE write failed");
+    end
+    foreach (holes[n]) begin
+      address = holes[n];
+      expect_read(address, '0, $sformatf("unmapped %h", address));
+      apb_write(address, 32'hffff_ff5f, error);
+      if (error) begin
+        fail($sformatf("apb_pslverr on a write to unmapped %h", address));
+      end
+      expect_read(ADDR_ENABLE, {24'd0, board.enable_now()}, $sformatf("ENABLE after a write to %h", address));
+      expect_read(ADDR_ERROR, {28'd0, board.flags}, $sformatf("ERROR after a write to %h", address));
+      expect_read(address, '0, $sformatf("unmapped %h after a write", address));
+    end
+
+    // address bits [1:0] are ignored
+    for (int low = 1; low < 4; low++) begin
+      expect_read(ADDR_ENABLE | 12'(low), {24'd0, board.enable_now()}, $sformatf("ENABLE at %h", 12'(low)));
+      expect_read(ADDR_ERROR | 12'(low), {28'd0, board.flags}, $sformatf("ERROR at %h", ADDR_ERROR | 12'(low)));
+    end
+    check_registers();
+    apb_write(ADDR_ENABLE, 32'h0000_00ff, error);
+  endtask
+
   // traffic generation
   int next_index;
 
@@ -1542,6 +1587,7 @@ module vcu_tb;
     end
     check_stream_records(rows, rays, records);
     check_quiet();
+    check_unmapped();
 
     // recovery by core reset
     core_reset(RESET_STRETCH);
@@ -1609,6 +1655,89 @@ module vcu_tb;
     wait_sent(20000);
     wait_quiet(20000);
     check_quiet();
+
+    // Rows lead in the first pass, so that blocks close behind the feeder's head. In the second each block's
+    // rays come first and its rows a block period later, so that the feeder waits with its rays on a slot
+    // that it read on an earlier lap.
+    ray_hold = 1'b1;
+    sweep_slots(1'b0);
+    while (vtx_wr_ready === 1'b1 && vertex_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    ray_hold = 1'b0;
+    vertex_gap_percent = 0;
+    ray_gap_percent = 40;
+    wait_sent(40000);
+    wait_quiet(20000);
+    check_quiet();
+
+    // a stalled first pass would leave the second waiting until the watchdog
+    if (errors + board.errors != 0) begin
+      return;
+    end
+    vertex_gap_percent = 10;
+    ray_gap_percent = 0;
+    sweep_slots(1'b1);
+    wait_sent(40000);
+    wait_quiet(20000);
+    check_quiet();
+  endtask
+
+  // Blocks take the slots of both rings in turn, malformed ones included, so a kind that repeats every
+  // SWEEP_KINDS blocks meets every slot once in SWEEP_KINDS laps of both rings.
+  localparam int RING_SLOTS = 28;
+  localparam int SWEEP_KINDS = 5;
+
+  task automatic sweep_slots(bit paced);
+    logic [ROW_BITS-1:0] stray;
+    int extra;
+    for (int n = 0; n < SWEEP_KINDS * 2 * RING_SLOTS; n++) begin
+      if (paced) begin
+        wait_sent(4000);
+        if (vertex_queue.size() > 0 || ray_queue.size() > 0) begin
+          return;
+        end
+        vertex_pause = 1000000;
+      end
+      send_bundle(bundles.light_bundle());
+      case (n % SWEEP_KINDS)
+        // short block
+        1: begin
+          for (int r = 0; r < 1 + test_noise.below(ROWS_PER_BLOCK - 1); r++) begin
+            void'(vertex_queue.pop_back());
+          end
+        end
+        // long block, then orphan rows
+        2, 3: begin
+          extra = n % SWEEP_KINDS == 2 ? 1 : 2 + test_noise.below(3);
+          for (int r = 0; r < extra; r++) begin
+            stray = {test_noise.bits128(), test_noise.bits128()};
+            stray[ROW_FIRST_BIT] = 1'b0;
+            vertex_queue.push_back(stray);
+          end
+        end
+        // block 3FFF
+        4: begin
+          for (int r = 0; r < ROWS_PER_BLOCK; r++) begin
+            vertex_queue[vertex_queue.size() - ROWS_PER_BLOCK + r][ROW_BLOCK_LSB +: BLOCK_BITS] = BLOCK_RESERVED;
+          end
+          for (int k = 0; k < TILES; k++) begin
+            ray_queue[ray_queue.size() - TILES + k][RAY_ID_LSB +: RAY_ID_BITS] = '1;
+          end
+        end
+        default: ;
+      endcase
+      // After a short block the port takes only part of the next set until the block closes, so the
+      // rows go ahead once the port has stopped.
+      if (paced) begin
+        while (ray_queue.size() > 0 && ray_ready !== 1'b0) begin
+          @(posedge clk);
+        end
+        wait_cycles(test_noise.between(BEATS + 2, 2 * BEATS));
+        vertex_pause = 0;
+      end
+    end
+    send_bundle(bundles.light_bundle());
   endtask
 
   // records of the error stream
