@@ -4,11 +4,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 # placed databases whose netlists the equivalence check proves, once the layout's rules are there
-TILE_LAYOUT_DB ?= $(if $(wildcard tools/tile.mk),build/vcu_tile/6_place.odb)
+TILE_LAYOUT_DB ?= $(if $(wildcard tools/tile.mk),build/vcu_tile/12_finish.odb)
 TOP_LAYOUT_DB ?= $(if $(wildcard tools/top.mk),build/vcu/layout/6_place.odb)
 
 include tools/synth.mk
--include tools/bench.mk tools/tile.mk tools/top.mk
+-include tools/bench.mk tools/tile.mk tools/top.mk tools/scan.mk tools/reset_x.mk
 
 TILE_PLACED_DEF := build/vcu_tile/place.def
 TOP_PLACED_DEF := build/vcu/layout/6_place.def

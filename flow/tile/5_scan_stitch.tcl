@@ -134,20 +134,34 @@ proc output_net {inst} {
   return $net
 }
 
+# The RTL ties scan_out low, which synthesis leaves as a tie cell behind a buffer.
+# Once the port is taken, those cells drive nothing, and a net left under the
+# port's name would read as a second driver of the port, so they go too.
+proc remove_dead {net} {
+  if {[llength [$net getBTerms]]} { return }
+  set drivers {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} { return }
+    lappend drivers [$pin getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead $input }
+  }
+}
+
 proc free_port {name} {
   set port [$::block findBTerm $name]
   set net [$port getNet]
   if {$net eq "NULL"} { return }
   $port disconnect
-  set drivers {}
-  foreach pin [$net getITerms] { lappend drivers [$pin getInst] }
-  if {[llength [$net getBTerms]] == 0 && [llength $drivers] == 1} {
-    set tie [lindex $drivers 0]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $net
-    }
-  }
+  remove_dead $net
 }
 
 # stitch QN to SI

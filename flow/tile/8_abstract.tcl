@@ -13,13 +13,12 @@ if {[info exists ::env(TILE_CORNER)] && $::env(TILE_CORNER) ne ""} {
 set view [string tolower $corner]
 
 read_libraries [list $corner]
-read_db [file join $build_dir 7_trial_cts.odb]
+read_db [file join $build_dir 12_finish.odb]
+read_spef [file join $build_dir final.spef]
 set ::clock_tree_built 1
 read_constraints $::env(TILE_VIEWS_SDC)
 apply_settings
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 
 write_timing_model -library_name vcu_tile_$view -cell_name vcu_tile [file join $abstract_dir vcu_tile_$view.lib]
 if {$corner eq "SS"} {

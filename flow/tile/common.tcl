@@ -95,3 +95,22 @@ proc core_area {} {
   set core [[ord::get_db_block] getCoreArea]
   expr {double([$core dx]) * [$core dy] / $unit / $unit}
 }
+
+proc vt_mix {} {
+  set flavours [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} { dict incr flavours $flavour }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $flavours]]
+  format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    {*}[lmap flavour {L R SL} { expr {100.0 * [dict get $flavours $flavour] / $cells} }]
+}
+
+proc clock_gates {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}

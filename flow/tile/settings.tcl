@@ -69,3 +69,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 0.0
+
+# final clock tree and repair
+# Registers at the tile's edge must stay within 30 ps of the mean arrival at
+# every corner, so the tree may not trade skew for slack.
+set clock_max_skew 25
+# Sign-off times each corner alone and the flat run of the top reads hold inside
+# the tile a few picoseconds worse, so hold is repaired with this much in hand.
+set final_hold_margin 12
+set final_setup_margin 5
+
+# routing
+set route_congestion_iterations 100
+# each threshold voltage has its own implant, so every flavour brings its own fill
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
