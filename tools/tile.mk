@@ -58,11 +58,35 @@ $(TILE_BUILD)/6_place.odb $(TILE_BUILD)/place.def $(TILE_BUILD)/6_place.v &: $(c
 $(TILE_BUILD)/7_trial_cts.odb: $(call tile_sums,$(TILE_FLOW)/7_trial_cts.tcl $(TILE_FLOW)/path_groups.tcl $(TILE_COMMON) $(TILE_BUILD)/6_place.odb)
 	$(call tile_run,7_trial_cts)
 
-# the placed netlist, with its scan chains, is the last one this part of the flow writes
-TILE_NETLIST := $(TILE_BUILD)/6_place.v
+$(TILE_BUILD)/9_cts.odb: $(call tile_sums,$(TILE_FLOW)/9_cts.tcl $(TILE_FLOW)/path_groups.tcl $(TILE_COMMON) $(TILE_BUILD)/6_place.odb)
+	$(call tile_run,9_cts)
 
+$(TILE_BUILD)/10_global_route.odb: $(call tile_sums,$(TILE_FLOW)/10_global_route.tcl $(TILE_FLOW)/path_groups.tcl \
+		$(TILE_COMMON) $(TILE_BUILD)/9_cts.odb)
+	$(call tile_run,10_global_route)
+
+$(TILE_BUILD)/11_detail_route.odb: $(call tile_sums,$(TILE_FLOW)/11_detail_route.tcl $(TILE_COMMON) \
+		$(TILE_BUILD)/10_global_route.odb)
+	$(call tile_run,11_detail_route)
+
+# an ECO stage, where one is needed, goes between the routed database and the finish
+TILE_ROUTED ?= 11_detail_route
+
+$(TILE_BUILD)/12_finish.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: $(call tile_sums,$(TILE_FLOW)/12_finish.tcl \
+		$(TILE_FLOW)/path_groups.tcl $(TILE_COMMON) $(TILE_BUILD)/$(TILE_ROUTED).odb)
+	$(call tile_run,12_finish,12_finish,TILE_ROUTED=$(TILE_ROUTED))
+
+$(TILE_BUILD)/final.gds: $(call tile_sums,$(TILE_FLOW)/stream_gds.py $(TILE_BUILD)/final.def)
+	@echo "klayout final.gds"
+	@FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(TILE_BUILD)/final.def -rd gds_file=$@ -rd top_cell=vcu_tile \
+		-r $(TILE_FLOW)/stream_gds.py > $(TILE_LOGS)/stream_gds.log 2>&1 || { tail -20 $(TILE_LOGS)/stream_gds.log; exit 1; }
+
+# the routed netlist, with its scan chains and the tree's buffers, is the last one the flow writes
+TILE_NETLIST := $(TILE_BUILD)/final.v
+
+# the views are written from the routed tile, which the top is placed against
 TILE_ABSTRACT_INPUTS := $(call tile_sums,$(TILE_FLOW)/8_abstract.tcl $(TILE_COMMON) $(TILE_VIEWS_SDC) \
-	$(TILE_BUILD)/7_trial_cts.odb)
+	$(TILE_BUILD)/12_finish.odb $(TILE_BUILD)/final.spef)
 TILE_ABSTRACT := $(TILE_BUILD)/abstract/vcu_tile.lef $(TILE_BUILD)/abstract/vcu_tile_ss.lib \
 	$(TILE_BUILD)/abstract/vcu_tile_tt.lib $(TILE_BUILD)/abstract/vcu_tile_ff.lib
 
@@ -80,10 +104,14 @@ $(TILE_BUILD)/place.png: $(TILE_BUILD)/place.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(TILE_LOGS)/place_image.log 2>&1
 
-.PHONY: tile-floorplan tile-place tile-cts tile-abstract tile-image tile-check tile-early
+.PHONY: tile-floorplan tile-place tile-trial-cts tile-cts tile-route tile-final tile-abstract tile-image tile-check \
+	tile-early tile-signoff
 tile-floorplan: $(TILE_BUILD)/2_power.odb
 tile-place: $(TILE_BUILD)/6_place.odb
-tile-cts: $(TILE_BUILD)/7_trial_cts.odb
+tile-trial-cts: $(TILE_BUILD)/7_trial_cts.odb
+tile-cts: $(TILE_BUILD)/9_cts.odb
+tile-route: $(TILE_BUILD)/$(TILE_ROUTED).odb
+tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
 tile-abstract: $(TILE_ABSTRACT)
 tile-image: $(TILE_BUILD)/place.png
 tile-check: $(TILE_BUILD)/place.def
@@ -91,3 +119,5 @@ tile-check: $(TILE_BUILD)/place.def
 		--report $(TILE_BUILD)/reports/check_floorplan.rpt
 tile-early: $(TILE_BUILD)/place.def
 	signoff run signoff/vcu_tile.toml --early $< --out build/signoff_early_tile
+tile-signoff: tile-final
+	signoff run signoff/vcu_tile.toml --out build/signoff_tile_full
