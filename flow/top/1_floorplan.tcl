@@ -138,6 +138,10 @@ set merge_east [expr {$die_width / 2 + [dbu $merge_width] / 2}]
 # and only the column registers carry the long wires. The rest of the feeder is left free to settle beside
 # the SRAM channels, so that the rows read from the SRAMs need not cross an SRAM. Regions are closed to
 # all other cells, so they are sized with room to spare and leave the rows along the tiles free.
+# The column registers of the survivor valid bits join the merge fence, because the merge network's slot
+# selection starts from them, while the tiles' outputs have most of a period for the wire.
+# The tile enables stay out of the APB fence, because the ray distributor and the feeder read them every
+# cycle some 120 um east of it, while their own write path has half a period to spare.
 set tex_west_end [expr {int($die_width * (1.0 - $tex_outer_share) * 1.5)}]
 set tex_east_start [expr {$die_width - $tex_west_end}]
 set tex_depth [expr {int(ceil(double([dbu $tex_stage_depth]) / $row_height)) * $row_height}]
@@ -159,10 +163,19 @@ set regions [list \
     {u_passthrough.u_south.} \
   rays [list [list $vertex_end $fence_bottom $feeder_end $fence_top]] \
     {u_feed.u_ray_distributor. u_feed.u_feeder.g_ray[} \
-  merge [list [list $merge_west $fence_bottom $merge_east $fence_top]] {u_merge.}]
+  merge [list [list $merge_west $fence_bottom $merge_east $fence_top]] \
+    {u_merge. gen_column[0].u_column.srv_valid_out gen_column[1].u_column.srv_valid_out
+     gen_column[2].u_column.srv_valid_out gen_column[3].u_column.srv_valid_out}]
+
+set unfenced {u_apb.u_regs.tile_enable}
 
 proc unit_region {name} {
-  global regions
+  global regions unfenced
+  foreach prefix $unfenced {
+    if {[string first $prefix $name] == 0} {
+      return ""
+    }
+  }
   foreach {region boxes prefixes} $regions {
     foreach prefix $prefixes {
       if {[string first $prefix $name] == 0} {
@@ -235,24 +248,6 @@ foreach {region boxes prefixes} $regions {
   puts "floorplan: region $region holds [llength [dict get $members $region]] cells"
 }
 
-# soft blockages
-# The placer keeps its cells out of the mouths of the SRAM pair channels, which carry the wires of the
-# SRAM pins into the rows above and below the groups.
-set sram_top [expr {$sram_y + $sram_height}]
-set soft_boxes {}
-foreach {y0 y1} [list $band_bottom $sram_y $sram_top $band_top] {
-  foreach group_x [list $vertex_x $survivor_x] {
-    foreach offset [list $sram_width [expr {3 * $sram_width + $pair_channel}]] {
-      set channel_west [expr {$group_x + $offset}]
-      lappend soft_boxes [list $channel_west $y0 [expr {$channel_west + $pair_channel}] $y1]
-    }
-  }
-}
-foreach box $soft_boxes {
-  set blockage [odb::dbBlockage_create $block {*}$box]
-  $blockage setSoft
-}
-
 # pins
 # Every west interface lands between the tiles' edges, and clk sits on the spine's centre line. The texture
 # bus enters north and leaves south at the same x over the outer three quarters of the width, so that it runs
@@ -316,9 +311,6 @@ foreach {region boxes prefixes} $regions {
   foreach box $boxes {
     puts $report [format "region %-13s %9.3f %9.3f %9.3f %9.3f" $region {*}[lmap value $box {um $value}]]
   }
-}
-foreach box $soft_boxes {
-  puts $report [format "soft blockage %9.3f %9.3f %9.3f %9.3f" {*}[lmap value $box {um $value}]]
 }
 foreach {zone zone_west zone_east} [list vertex $vertex_x $vertex_end feeder $vertex_end $feeder_end \
     columns_west $feeder_end $merge_west merge $merge_west $merge_east columns_east $merge_east $survivor_x \

@@ -195,5 +195,6 @@ puts $channel [format "worst slack %.1f ps, total negative slack %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 close $channel
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_dir/7_global_route_timing.rpt
+run_hook route_report
 
 save_stage 7_global_route

@@ -60,7 +60,7 @@ proc run_hook {point} {
 }
 
 # M4 and M6 keep a smaller reserve than the layers with pins, since most of their east-west wires run over
-# SRAMs or through the rows beside them, where no pin needs access
+# SRAMs or through the rows beside them, where no pin needs access.
 proc set_routing_adjustments {} {
   global routing_adjustments
   foreach {layer share} $routing_adjustments {

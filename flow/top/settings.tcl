@@ -78,5 +78,5 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set max_power_layer M9
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.15 M7 0.25}
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 set cut_budget 0.70
