@@ -6,3 +6,8 @@ proc hook_settings {} {
   # The spine is less than half full, so area is cheap against period.
   set_opt_config -area_per_period 10
 }
+
+# cause of each failing register at global route: logic, wire or skew
+proc hook_route_report {} {
+  report_failing_paths -format tsv -max_count 60 -file $::report_dir/7_global_route_failing.tsv
+}
