@@ -48,3 +48,12 @@ ci-early: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF) $(TILE_VIEWS)
 ci-eq: eq
 
 ci-floorplan: floorplan-check
+
+# pictures for the run records, from the routed tile and the placed top
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/vcu_tile/final.def LAYOUT_RESOLUTION=0.2 \
+		LAYOUT_IMAGE=runs/vcu_tile_layout.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/vcu/layout/6_place.def LAYOUT_RESOLUTION=0.3 \
+		LAYOUT_MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/vcu_tile/abstract/vcu_tile.lef" \
+		LAYOUT_IMAGE=runs/vcu_layout.png openroad -no_init -no_splash -exit scripts/layout_image.tcl

@@ -39,8 +39,7 @@ read of all nine runs and found no violation (the probe is not part of the testb
    block_cycles               9.50 (fail)  9.00
    buffered_block_cycles      9.00         9.00
    latency_cycles             17           17
-   ``vtx_wr_ready`` low while
-   a row was offered          131 cycles   0 cycles
+   cycles refusing a row      131          0
    =========================  ===========  ==========
 
 The latency figure needed its port-side offset changed by one cycle, since the block now

@@ -1,0 +1,113 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Slacks are at SS with 5% OCV
+and the specification's uncertainty, in ps. Area is the cell area of the level's own
+cells, and for the top the design area with the tiles and SRAMs. The records named in the
+last column give the reports and the reasoning. An empty cell was not measured in that run.
+
+.. list-table:: Table of runs
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - 1
+     - 8110d18
+     - vcu_tile
+     - synthesis, L = 4
+     - 0 (estimate)
+     - 0
+     -
+     -
+     -
+     - 2,422
+     - First synthesis and the choice of LANES
+   * - 2
+     - 8110d18
+     - vcu
+     - synthesis, L = 4
+     - -84 (estimate)
+     -
+     -
+     -
+     -
+     - 19,635 with SRAMs
+     - First synthesis and the choice of LANES
+   * - 3
+     - 982c6a0
+     - vcu_tile
+     - trial clock tree
+     - +10.5 placed, +14.3 tree
+     - 0
+     - +6.3
+     -
+     -
+     - 3,179
+     - Tile outline from the trial placement
+   * - 4
+     - 2c77d0a
+     - vcu
+     - first global route
+     - -91.3 placed
+     - -3,516
+     -
+     - 112
+     -
+     -
+     - Top placement and first global route
+   * - 5
+     - 86003a2
+     - vcu_tile
+     - trial clock tree
+     - +8.7 placed, +12.0 tree
+     - 0
+     -
+     -
+     -
+     - 3,224
+     - Tile outline from the trial placement
+   * - 6
+     - 86003a2
+     - vcu
+     - first global route
+     - -36.7 placed, -80.5 routed
+     - -43
+     -
+     - 464
+     -
+     -
+     - Top placement and first global route
+   * - 7
+     - 7e5f9b6
+     - vcu_tile
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +17.8
+     - 0
+     - +11.4 at FF
+     - 0
+     - 0
+     - 3,210
+     - Routed tile and its first sign-off
+   * - 8
+     - 8e02896
+     - vcu
+     - first global route
+     - -17.1 placed, -112.6 routed
+     - -24
+     -
+     - 186
+     -
+     - 67,066 with tiles and SRAMs
+     - Top placement and first global route
+
+Bench and mutation runs are recorded in "Block period at LANES = 5: a bubble at every
+second block" and "Mutation check of both levels".
