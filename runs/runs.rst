@@ -109,5 +109,5 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 67,066 with tiles and SRAMs
      - Top placement and first global route
 
-Bench and mutation runs are recorded in "Block period at LANES = 5: a bubble at every
-second block" and "Mutation check of both levels".
+Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
+every second block", "Mutation check of both levels" and "Coverage of both benches".
