@@ -108,6 +108,17 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      - 67,066 with tiles and SRAMs
      - Top placement and first global route
+   * - 9
+     - f0412e7
+     - vcu
+     - placement, clean CI build
+     - -6.6 placed
+     - -19
+     -
+     -
+     -
+     -
+     - Top placement and first global route
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".

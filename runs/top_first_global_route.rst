@@ -25,7 +25,12 @@ enable-to-ray-queue path, and it was taken out again.
    first (2c77d0a)     -91.3 ps   -3,516 ps   ``u_tile_7`` scan out to ``scan_out[69]``
    APB fence           -36.7 ps   -43 ps      ``tile_enable[6]`` to the ray queues' room flag
    final (8e02896)     -17.1 ps   -24 ps      ``u_merge.take_q`` to ``u_merge.row_data``
+   clean (f0412e7)     -6.6 ps    -19 ps      not recorded
    ==================  =========  ==========  ==============================================
+
+The final run was placed against the tile's views from its trial clock tree. The clean CI
+build at f0412e7 places the same top against the views of the routed tile, whose clock
+latency is lower, and reads -6.6 ps.
 
 First global route
 ------------------
