@@ -57,3 +57,14 @@ pictures:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/vcu/layout/6_place.def LAYOUT_RESOLUTION=0.3 \
 		LAYOUT_MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/vcu_tile/abstract/vcu_tile.lef" \
 		LAYOUT_IMAGE=runs/vcu_layout.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# every level from a clean checkout to GDS, then the sign-off command and the own checks;
+# it runs outside CI, and what fails is the next work
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-abstract top-final
+	@failed=0; \
+	for target in tile-signoff top-signoff scan-check reset-check floorplan-check; do \
+		$(MAKE) $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed
