@@ -19,24 +19,41 @@ proc read_physical_views {} {
   read_lef $tile_lef
 }
 
-# slow corner only: placement timing is judged at SS
-proc read_timing_views {} {
+# Placement is judged at SS alone. From the clock tree on, SS and FF are loaded together, each as a corner
+# of its own, so that repair sees setup and hold at once.
+proc read_timing_views {{corners SS}} {
   global platform_dir vt_flavours sram_master tile_lib
   set lib_dir $platform_dir/lib/NLDM
-  foreach flavour $vt_flavours {
-    set vt [expr {$flavour eq "SL" ? "SLVT" : "${flavour}VT"}]
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_*.lib*] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  set option {}
+  if {[llength $corners] > 1} {
+    define_corners {*}[lmap corner $corners {string tolower $corner}]
   }
-  read_liberty $lib_dir/$sram_master.lib
-  read_liberty $tile_lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner [string tolower $corner]]
+    }
+    foreach flavour $vt_flavours {
+      set vt [expr {$flavour eq "SL" ? "SLVT" : "${flavour}VT"}]
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$option [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_*.lib*] 0]
+      }
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty {*}$option $lib_dir/$sram_master.lib
+    read_liberty {*}$option [tile_view $corner]
+  }
 }
 
-proc load_stage {stage} {
+# the tile's views differ only in the corner named at the end
+proc tile_view {corner} {
+  global tile_lib
+  regsub {_ss\.lib$} $tile_lib "_[string tolower $corner].lib" view
+  return $view
+}
+
+proc load_stage {stage {corners SS}} {
   global result_dir sdc_file platform_dir dont_use_cells
-  read_timing_views
+  read_timing_views $corners
   read_db $result_dir/$stage.odb
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
@@ -133,4 +150,83 @@ proc report_units {file} {
       [lindex $ys [expr {$last / 10}]] [lindex $ys [expr {$last * 9 / 10}]]]
   }
   close $channel
+}
+
+proc vt_mix {} {
+  set flavours [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $flavours]]
+  format "cells %d: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    {*}[lmap flavour {L R SL} {expr {100.0 * [dict get $flavours $flavour] / max(1, $cells)}}]
+}
+
+# Clock arrival at the tiles' and SRAMs' clock pins against the spine registers, at the slow corner. A tile's
+# pin should lead the registers by the tile's own insertion delay.
+proc report_clock_arrivals {file} {
+  global sram_master tile_master tile_clock_pin sram_clock_pin
+  set macros [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $tile_master} {
+      dict set macros [$inst getName] $tile_clock_pin
+    } elseif {$master eq $sram_master} {
+      dict set macros [$inst getName] $sram_clock_pin
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $macros [string range $name 0 [string last / $name]-1]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+  set channel [open $file w]
+  puts $channel [format "clk registers %d: arrival min %.1f, mean %.1f, max %.1f ps" [llength $arrivals] \
+    [lindex $arrivals 0] $mean [lindex $arrivals end]]
+  puts $channel [format "%-40s %10s %14s" pin arrival "lead on mean"]
+  foreach inst [lsort [dict keys $macros]] {
+    set pin [get_pins $inst/[dict get $macros $inst]]
+    set arrival [get_property $pin arrival_max_rise]
+    puts $channel [format "%-40s %10.1f %14.1f" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+  }
+  close $channel
+}
+
+# timing of a stage with its tree, in functional mode; per-corner paths follow the totals
+proc report_stage {stage} {
+  global report_dir scan_enable_port
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  set channel [open $report_dir/$stage.rpt w]
+  puts $channel [vt_mix]
+  puts $channel [format "setup: worst slack %.1f ps, total negative slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts $channel [format "hold: worst slack %.1f ps, total negative slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  close $channel
+  foreach scene {ss ff} {
+    with_output_to_variable text {
+      puts "corner $scene"
+      report_checks -path_delay max -scenes $scene -group_path_count 1 -format summary
+      report_checks -path_delay min -scenes $scene -group_path_count 1 -format summary
+      report_clock_skew -scenes $scene
+    }
+    set channel [open $report_dir/$stage.rpt a]
+    puts $channel $text
+    close $channel
+  }
+  report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $report_dir/${stage}_paths.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $report_dir/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_checks.rpt
+  report_clock_arrivals $report_dir/${stage}_clock.rpt
+  unset_case_analysis [get_ports $scan_enable_port]
 }

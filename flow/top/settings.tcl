@@ -80,3 +80,29 @@ set min_clock_layer M4
 set max_power_layer M9
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 set cut_budget 0.70
+
+# clock tree
+set timing_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_clock_pin clk
+set tile_clock_pin clk
+
+# repair after the tree
+set final_setup_margin 5
+# sign-off times each corner alone, and flat timing reads hold a few picoseconds worse than the top alone
+set final_hold_margin 10
+
+# detailed route
+set droute_end_iter 64
+
+# fill
+# each threshold voltage has its own implant, so every flavour brings its own fill
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}

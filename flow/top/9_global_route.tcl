@@ -1,0 +1,49 @@
+source flow/top/common.tcl
+set ::clock_tree_built 1
+load_stage 8_cts $timing_corners
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_adjustments
+
+# Overflow is let through so that the stage leaves its reports; the cut report holds the spine to zero.
+global_route -congestion_report_file $report_dir/9_congestion.rpt -allow_congestion -verbose
+
+# repair on routed wires
+estimate_parasitics -global_routing
+run_hook global_route
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+# Setup repair leaves the tree as built and keeps the hold buffers of the tree stage, so that the registers
+# stay within the port skew limit and the padding already done stands.
+repair_timing -setup -setup_margin $final_setup_margin -skip_last_gasp -skip_buffer_removal
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $final_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# antennas
+set antennas [check_antennas -report_file $report_dir/9_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas
+  check_antennas -report_file $report_dir/9_antennas.rpt
+}
+
+write_guides $result_dir/9_global_route.guide
+set cut_guide $result_dir/9_global_route.guide
+set cut_table $report_dir/9_gcells.csv
+set cut_report $report_dir/9_global_route_cuts.rpt
+source flow/top/spine_cuts.tcl
+
+estimate_parasitics -global_routing
+report_stage 9_global_route
+set channel [open $report_dir/9_global_route.rpt a]
+puts $channel "antenna violations before repair: $antennas"
+close $channel
+set_case_analysis 0 [get_ports $scan_enable_port]
+set route_stage 9_global_route
+run_hook route_report
+
+save_stage 9_global_route
