@@ -70,9 +70,40 @@ $(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.def $(TOP_REPORTS)/6_place.rpt &
 	$(call top_run,6_place)
 
 $(TOP_LAYOUT)/7_global_route.odb $(TOP_REPORTS)/7_gcells.csv &: $(call top_sums,$(TOP_FLOW)/7_global_route.tcl \
-		$(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb)
+		$(TOP_FLOW)/spine_cuts.tcl $(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb)
 	$(top_slack_check)
 	$(call top_run,7_global_route)
+
+$(TOP_LAYOUT)/8_cts.odb: $(call top_sums,$(TOP_FLOW)/8_cts.tcl $(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb)
+	$(top_slack_check)
+	$(call top_run,8_cts)
+
+$(TOP_LAYOUT)/9_global_route.odb: $(call top_sums,$(TOP_FLOW)/9_global_route.tcl $(TOP_FLOW)/spine_cuts.tcl \
+		$(TOP_COMMON) $(TOP_LAYOUT)/8_cts.odb)
+	$(call top_run,9_global_route)
+
+# the stage keeps its database when violations are left, and reports them
+$(TOP_LAYOUT)/10_detail_route.odb: $(call top_sums,$(TOP_FLOW)/10_detail_route.tcl $(TOP_COMMON) \
+		$(TOP_LAYOUT)/9_global_route.odb)
+	$(call top_run,10_detail_route)
+
+# final.spef is left out where extraction refuses a layout that still has shorts
+$(TOP_LAYOUT)/11_finish.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v &: \
+		$(call top_sums,$(TOP_FLOW)/11_finish.tcl $(TOP_COMMON) $(TOP_LAYOUT)/10_detail_route.odb)
+	$(call top_run,11_finish)
+
+# cells, SRAMs and tiles merged under the routed top; the SRAM has no layout in the platform
+$(TOP_LAYOUT)/final.gds: $(call top_sums,$(TOP_FLOW)/stream_gds.py $(TOP_LAYOUT)/final.def $(TOP_TILE_LEF) \
+		build/vcu_tile/final.gds)
+	@echo "klayout final.gds"
+	@start=$$(date +%s); \
+	if FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(TOP_LAYOUT)/final.def -rd gds_file=$@ -rd top_cell=vcu \
+		-rd tile_lef=$(TOP_TILE_LEF) -rd tile_gds=build/vcu_tile/final.gds \
+		-r $(TOP_FLOW)/stream_gds.py > $(TOP_LOGS)/stream_gds.log 2>&1; then \
+		echo "stream_gds $$(( $$(date +%s) - start )) s" >> $(TOP_LOGS)/run_times.txt; \
+	else \
+		tail -20 $(TOP_LOGS)/stream_gds.log; exit 1; \
+	fi
 
 $(TOP_BUILD)/place.png: $(call top_sums,$(TOP_LAYOUT)/6_place.def $(TOP_FLOW)/image.tcl $(TOP_TILE_LEF))
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_LAYOUT)/6_place.def LAYOUT_IMAGE=$@ TILE_LEF=$(TOP_TILE_LEF) \
@@ -81,7 +112,8 @@ $(TOP_BUILD)/place.png: $(call top_sums,$(TOP_LAYOUT)/6_place.def $(TOP_FLOW)/im
 $(TOP_BUILD)/congestion.png: $(call top_sums,$(TOP_REPORTS)/7_gcells.csv scripts/congestion_image.py)
 	python3 scripts/congestion_image.py $(TOP_REPORTS)/7_gcells.csv $@
 
-.PHONY: top-floorplan top-place top-route top-images top-check top-early
+.PHONY: top-floorplan top-place top-route top-images top-check top-early top-cts top-groute top-droute top-final \
+	top-signoff
 top-floorplan: $(TOP_LAYOUT)/2_power.odb
 top-place: $(TOP_LAYOUT)/6_place.odb
 	$(top_slack_check)
@@ -92,3 +124,9 @@ top-check: $(TOP_LAYOUT)/6_place.def
 		--lef $(TOP_TILE_LEF) --report $(TOP_REPORTS)/check_floorplan.rpt
 top-early: $(TOP_LAYOUT)/6_place.def
 	signoff run signoff/vcu.toml --early $< --out build/signoff_early_top
+top-cts: $(TOP_LAYOUT)/8_cts.odb
+top-groute: $(TOP_LAYOUT)/9_global_route.odb
+top-droute: $(TOP_LAYOUT)/10_detail_route.odb
+top-final: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
+top-signoff: top-final
+	signoff run signoff/vcu.toml --out build/signoff_top_full

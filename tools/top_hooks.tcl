@@ -9,5 +9,14 @@ proc hook_settings {} {
 
 # cause of each failing register at global route: logic, wire or skew
 proc hook_route_report {} {
-  report_failing_paths -format tsv -max_count 60 -file $::report_dir/7_global_route_failing.tsv
+  report_failing_paths -format tsv -max_count 60 -file $::report_dir/${::route_stage}_failing.tsv
+}
+
+proc hook_global_route {} {
+  # long late wires get room on the upper layers while timing is repaired on global routes
+  set_opt_config -wide_late_nets 1
+
+  # Without this, repair_design on global routes buffers the nets into and over the tiles against
+  # crosstalk, which no limit asks for: 13,000 buffers, 500 ps of setup and the spine overflowed.
+  set_signoff_parts -noise_cures 0
 }
