@@ -4,7 +4,9 @@ load_stage 5_scan_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_routing_adjustments
 
+# every port that switches gets a buffer of its own
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 set flow_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 

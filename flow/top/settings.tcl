@@ -30,8 +30,8 @@ set vertex_sram_pattern *vertex_buffer*
 set survivor_sram_pattern *survivor_list*
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
-set west_pin_layers {M4 M6}
-set east_pin_layers {M4 M6}
+set west_pin_layers {M4}
+set east_pin_layers {M4}
 set tex_pin_layer M7
 set tex_outer_share 0.75
 set tex_edge_margin 2.0
