@@ -74,7 +74,8 @@ $(TOP_LAYOUT)/7_global_route.odb $(TOP_REPORTS)/7_gcells.csv &: $(call top_sums,
 	$(top_slack_check)
 	$(call top_run,7_global_route)
 
-$(TOP_LAYOUT)/8_cts.odb: $(call top_sums,$(TOP_FLOW)/8_cts.tcl $(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb)
+$(TOP_LAYOUT)/8_cts.odb: $(call top_sums,$(TOP_FLOW)/8_cts.tcl $(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb \
+		build/vcu_tile/abstract/vcu_tile_ff.lib)
 	$(top_slack_check)
 	$(call top_run,8_cts)
 
