@@ -182,7 +182,7 @@ Resets
 
 Each reset acts alone, and together they have the union of their outcomes. No port accepts a transfer while the logic behind it is in reset.
 
-A core reset starts when ``rst_n`` is sampled low. ``vtx_wr_ready``, ``ray_ready`` and ``srv_rd_valid`` fall at most 4 cycles after that, stay low for at least 16 cycles, and rise again at most 20 cycles after ``rst_n`` is last sampled low, unless the rules above hold them low. A row, record or read accepted before they fall belongs to the traffic before the reset and leaves no trace after it. An APB reset starts when ``apb_rst_n`` is sampled low. The core end of the handshake leaves its reset at least four ``clk`` cycles after the synchronized release, and a request made before that only waits.
+A core reset starts when ``rst_n`` is sampled low. ``vtx_wr_ready``, ``ray_ready`` and ``srv_rd_valid`` fall at most 5 cycles after that (the reset travels through the same three stages as the tiles' copy), stay low for at least 16 cycles, and rise again at most 20 cycles after ``rst_n`` is last sampled low, unless the rules above hold them low. A row, record or read accepted before they fall belongs to the traffic before the reset and leaves no trace after it. An APB reset starts when ``apb_rst_n`` is sampled low. The core end of the handshake leaves its reset at least four ``clk`` cycles after the synchronized release, and a request made before that only waits.
 
 .. table:: Ports and registers through each reset
 
@@ -259,7 +259,7 @@ Requests that meet
 Latency seen at the ports
 -------------------------
 
-The latency of the specification runs from a block's last row read to its first survivor write, both inside the block. At the ports it is seen as follows, with an idle feeder, ray records present and empty survivor lists. The ninth row of a block is written into its buffer one cycle after ``vtx_wr`` accepts it, the block's first row is read in the next cycle and row 8 floor(40/L) cycles after that, so row 8 is read 2 + floor(40/L) cycles after the ninth row is accepted (10 at L = 5). A survivor row written into a list appears at ``srv_rd_valid`` 3 cycles later (list swap, SRAM read and output register). The port-to-port latency from the acceptance of a lone block's ninth row to ``srv_rd_valid`` is therefore the latency plus 13 cycles at L = 5 (30 against 17).
+The latency of the specification runs from a block's last row read to its first survivor write, both inside the block. At the ports it is seen as follows, with an idle feeder, ray records present and empty survivor lists. The ninth row of a block is written into its buffer one cycle after ``vtx_wr`` accepts it, the block's first row is read in the next cycle and row 8 floor(40/L) cycles after that, so row 8 is read 2 + floor(40/L) cycles after the ninth row is accepted (10 at L = 5). A survivor row written into a list appears at ``srv_rd_valid`` 3 cycles later (list swap, SRAM read and output register). The port-to-port latency from the acceptance of a lone block's ninth row to ``srv_rd_valid`` is therefore the latency plus 13 cycles at L = 5 (31 against 18).
 
 Integration
 -----------

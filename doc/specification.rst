@@ -112,8 +112,9 @@ Units and pipeline
                              and checks the ray order
    feeder            top     reads a block's nine rows, realigns five vertices a row to L a beat and
                              broadcasts ceil(45/L) beats to the enabled tiles
-   column registers  top     one register stage per tile column between the spine and the tile pins, in
-                             both directions
+   column registers  top     per tile column, a wire stage and a column register toward the tiles and on
+                             the outcode credits, and one register on the survivor records and their
+                             credits
    lane (L a tile)   tile    permutes, subtracts, multiplies and forms the outcode of one vertex a cycle
    cull tree         tile    three outcode buffers, the 64 triangle culls, the group culls and the survivor
                              mask
@@ -162,33 +163,33 @@ Row 8 is read for the beat that needs vertex 40, so the beat that carries vertex
    ================================================================  ==  ==  ==  ==
    SRAM read to feeder register, realignment to beat register        2   2   2   2
    realignment lag to the beat with vertex 44                        2   1   1   0
-   column register, tile input register                              2   2   2   2
+   broadcast wire stage, column register, tile input register        3   3   3   3
    permute and subtract, multiply tree, final add and outcode        3   3   3   3
    cull tree to mask, prefix sum (2), selection to tile output       4   4   4   4
    column register, merge input register, merge (2) to row register  4   4   4   4
    row to the survivor SRAMs                                         2   2   2   2
-   total                                                             19  18  18  17
-   with the two reserved broadcast wire stages                       21  20  20  19
+   total                                                             20  19  19  18
+   with the remaining reserved broadcast wire stage                  21  20  20  19
    ================================================================  ==  ==  ==  ==
 
-The limit is 22 cycles. At most three wire stages may be added on this path, and two of them are reserved in the broadcast. Inside the tile, the beat with the last vertex at the ``bc_`` pins gives the first survivor at the ``srv_`` pins 8 cycles later.
+The limit is 22 cycles. At most three wire stages may be added on this path. One of them is the broadcast wire stage in the table, which the first global route of the top called for (the broadcast to the far columns runs about 280 um), and one more is reserved in the broadcast. Inside the tile, the beat with the last vertex at the ``bc_`` pins gives the first survivor at the ``srv_`` pins 8 cycles later.
 
 Credit loop
 ~~~~~~~~~~~
 
 Each tile holds three outcode buffers at every L, and the feeder keeps one credit counter per tile, reset to three. A block start to an enabled tile takes one credit. The tile returns it with a one-cycle pulse as soon as its cull tree has taken the block's outcodes. A credit returned in the same cycle as a block start is counted with it.
 
-The loop runs from a block's first row read to the earliest first row read that can reuse its outcode buffer. Counted from the first read at cycle 0, the last beat is in the beat register at cycle ceil(45/L) + 1. The column register, the tile input register, three lane stages, the cull tree's take with the credit register, the credit's column register, the feeder's counter and decision, and the next read add 9 or 10 cycles, depending on whether the decision and the read share a cycle. Two wire stages are reserved in the broadcast and two in the credit return.
+The loop runs from a block's first row read to the earliest first row read that can reuse its outcode buffer. Counted from the first read at cycle 0, the last beat is in the beat register at cycle ceil(45/L) + 1. The broadcast wire stage, the column register, the tile input register, three lane stages, the cull tree's take with the credit register, the credit's column register and wire stage, the feeder's counter and decision, and the next read add 11 or 12 cycles, depending on whether the decision and the read share a cycle. One more wire stage remains reserved in the broadcast and one in the credit return.
 
 .. table:: Credit loop in cycles
 
    ==  ================  =====================  =================  ===================
    L   loop              with reserved stages   two block periods  three block periods
    ==  ================  =====================  =================  ===================
-   2   33 to 34          37 to 38               46                 69
-   3   25 to 26          29 to 30               30                 45
-   4   22 to 23          26 to 27               24                 36
-   5   19 to 20          23 to 24               18                 27
+   2   35 to 36          37 to 38               46                 69
+   3   27 to 28          29 to 30               30                 45
+   4   24 to 25          26 to 27               24                 36
+   5   21 to 22          23 to 24               18                 27
    ==  ================  =====================  =================  ===================
 
 With two buffers the loop closes at L = 2 only and at L = 3 with no margin. Three buffers hold it at every L with at least three cycles to spare, so one buffer count serves every L and the feeder never waits on a credit while survivors drain at the promised rate.
@@ -207,7 +208,7 @@ Clocks, resets and modes
 
 ``clk`` and ``apb_clk`` are asynchronous in ``func`` mode. The only crossing is the APB handshake (request into ``clk``, and acknowledge with the core-in-reset flag into ``apb_clk``). Its address, write data and read data are held stable while the synchronized control qualifies them. Every synchronized control signal goes through ``vcu_sync`` and is constrained with ``set_max_delay -ignore_clock_latency`` of one destination period and ``set_false_path -hold``, never with a clock group. ``apb_rst_n`` reaches the core end of the handshake through a ``vcu_sync`` as well.
 
-Both resets are synchronous and act alone. ``rst_n`` is registered once into an internal reset that lasts at least 16 cycles and at least as long as ``rst_n`` is low. The tiles get it through their column register and register it once more at their input, and the top's own copy is delayed by the same two stages, so both levels are in reset in the same cycles. A core reset empties the buffers, queues, lists and credits, restores the enables to all ones and clears the error flags and counters. ``apb_rst_n`` resets both ends of the APB handshake and nothing else. The core end is held in reset for at least four more ``clk`` cycles after the synchronized release, so that a request level left from before the APB reset has settled low before the core end looks at it. The pass-through has no reset and runs through either reset. The outcome at every port is given in the Interface specification, section Resets.
+Both resets are synchronous and act alone. ``rst_n`` is registered once into an internal reset that lasts at least 16 cycles and at least as long as ``rst_n`` is low. The tiles get it through the broadcast wire stage and their column register and register it once more at their input, and the top's own copy is delayed by the same three stages, so both levels are in reset in the same cycles. A core reset empties the buffers, queues, lists and credits, restores the enables to all ones and clears the error flags and counters. ``apb_rst_n`` resets both ends of the APB handshake and nothing else. The core end is held in reset for at least four more ``clk`` cycles after the synchronized release, so that a request level left from before the APB reset has settled low before the core end looks at it. The pass-through has no reset and runs through either reset. The outcome at every port is given in the Interface specification, section Resets.
 
 In ``shift`` mode both clock ports are driven at 10 ns, ``scan_en`` is 1 and every clock gate is open. ``func`` mode has ``scan_en`` at 0.
 

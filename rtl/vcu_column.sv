@@ -26,20 +26,44 @@ module vcu_column import vcu_pkg::*; (
   output logic [2*TILE_RECORDS*RECORD_BITS-1:0]  srv_data_out
 );
 
+  // wire stage of the broadcast
+  logic                         wire_reset_n;
+  logic [1:0]                   wire_beat_valid;
+  logic                         wire_beat_first;
+  logic [BLOCK_BITS-1:0]        wire_beat_block;
+  logic [VERTEX_BITS*LANES-1:0] wire_beat_vertex;
+  logic [2*RAY_BITS-1:0]        wire_beat_ray;
+
+  // wire stage of the credit return
+  logic [1:0]                   wire_tile_credit;
+
   // Plain stages with no reset, so that nothing but wire sits between the flops. The core reset lasts
   // long enough for the reset values on both sides to flush through.
   always_ff @(posedge clk) begin
-    reset_n_out <= reset_n_in;
-    beat_valid_out <= beat_valid_in;
-    beat_first_out <= beat_first_in;
-    beat_block_out <= beat_block_in;
-    beat_vertex_out <= beat_vertex_in;
-    beat_ray_out <= beat_ray_in;
+    wire_reset_n <= reset_n_in;
+    wire_beat_valid <= beat_valid_in;
+    wire_beat_first <= beat_first_in;
+    wire_beat_block <= beat_block_in;
+    wire_beat_vertex <= beat_vertex_in;
+    wire_beat_ray <= beat_ray_in;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_n_out <= wire_reset_n;
+    beat_valid_out <= wire_beat_valid;
+    beat_first_out <= wire_beat_first;
+    beat_block_out <= wire_beat_block;
+    beat_vertex_out <= wire_beat_vertex;
+    beat_ray_out <= wire_beat_ray;
     srv_credit_out <= srv_credit_in;
   end
 
   always_ff @(posedge clk) begin
-    tile_credit_out <= tile_credit_in;
+    wire_tile_credit <= tile_credit_in;
+  end
+
+  always_ff @(posedge clk) begin
+    tile_credit_out <= wire_tile_credit;
     srv_valid_out <= srv_valid_in;
     srv_data_out <= srv_data_in;
   end

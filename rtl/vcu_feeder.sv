@@ -40,6 +40,7 @@ module vcu_feeder
   localparam int CREDIT_BITS = $clog2(TILE_SLOTS + 1);
   localparam int TILE_BITS = $clog2(TILES);
   localparam int TABLE_BEATS = 2 ** BEAT_BITS;
+  localparam int SELECT_COPIES = VERTEX_BITS / COORD_BITS;
   localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(BEATS - 1);
 
   // newest row that a beat touches
@@ -209,7 +210,7 @@ module vcu_feeder
   logic                 data_stage_valid_q;
   logic                 data_stage_first_q;
   logic [TILES-1:0]     data_stage_mask_q;
-  logic [SOURCES-1:0]   data_stage_select_q [LANES];
+  logic [SOURCES-1:0]   data_stage_select_q [LANES][SELECT_COPIES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,17 +232,24 @@ module vcu_feeder
     data_stage_mask_q <= read_stage_mask_q;
   end
 
+  // The selects are kept once per lane and coordinate, and each copy drives only its own 16 bits of the
+  // beat. A single copy per lane spreads its fan-out over the whole width of the SRAM channel.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    logic [PICKS-1:0] pick;
+    logic [PICKS-1:0]   pick;
+    logic [SOURCES-1:0] select;
 
     assign pick = PICK_TABLE[(32'(read_stage_beat_q) * LANES + lane) * PICKS +: PICKS];
 
-    always_ff @(posedge clk) begin
-      data_stage_select_q[lane] <= {
-        pick[PICKS-1:ROW_VERTICES],
-        pick[ROW_VERTICES-1:0] & {ROW_VERTICES{read_stage_buffer_q}},
-        pick[ROW_VERTICES-1:0] & {ROW_VERTICES{!read_stage_buffer_q}}
-      };
+    assign select = {
+      pick[PICKS-1:ROW_VERTICES],
+      pick[ROW_VERTICES-1:0] & {ROW_VERTICES{read_stage_buffer_q}},
+      pick[ROW_VERTICES-1:0] & {ROW_VERTICES{!read_stage_buffer_q}}
+    };
+
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
+      always_ff @(posedge clk) begin
+        data_stage_select_q[lane][copy] <= select;
+      end
     end
   end
 
@@ -287,12 +295,17 @@ module vcu_feeder
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       aligned[lane] = '0;
-      for (int slot = 0; slot < ROW_VERTICES; slot++) begin
-        aligned[lane] |= data_q[0][slot*VERTEX_BITS +: VERTEX_BITS] & {VERTEX_BITS{data_stage_select_q[lane][slot]}};
-        aligned[lane] |= data_q[1][slot*VERTEX_BITS +: VERTEX_BITS] & {VERTEX_BITS{data_stage_select_q[lane][ROW_VERTICES+slot]}};
-      end
-      for (int index = 0; index < TAIL; index++) begin
-        aligned[lane] |= tail_q[index*VERTEX_BITS +: VERTEX_BITS] & {VERTEX_BITS{data_stage_select_q[lane][2*ROW_VERTICES+index]}};
+      for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+        for (int slot = 0; slot < ROW_VERTICES; slot++) begin
+          aligned[lane][copy*COORD_BITS +: COORD_BITS] |= data_q[0][slot*VERTEX_BITS+copy*COORD_BITS +: COORD_BITS]
+                                                          & {COORD_BITS{data_stage_select_q[lane][copy][slot]}};
+          aligned[lane][copy*COORD_BITS +: COORD_BITS] |= data_q[1][slot*VERTEX_BITS+copy*COORD_BITS +: COORD_BITS]
+                                                          & {COORD_BITS{data_stage_select_q[lane][copy][ROW_VERTICES+slot]}};
+        end
+        for (int index = 0; index < TAIL; index++) begin
+          aligned[lane][copy*COORD_BITS +: COORD_BITS] |= tail_q[index*VERTEX_BITS+copy*COORD_BITS +: COORD_BITS]
+                                                          & {COORD_BITS{data_stage_select_q[lane][copy][2*ROW_VERTICES+index]}};
+        end
       end
     end
   end

@@ -27,9 +27,13 @@ module vcu_merge import vcu_pkg::*; (
   logic [2:0] exclusive [TILES];
   logic [4:0] available_next [TILES];
   logic [3:0] take_candidate [TILES][SLOTS];
+  logic [SLOTS-1:0] owner_candidate [TILES][SLOTS];
+  logic [SLOTS-1:0] owner_next [TILES];
   logic [4:0] available_candidate [TILES][SLOTS];
   logic [3:0] take [TILES];
   logic       any_available;
+  logic [3:0] total_available;
+  logic [SLOTS-1:0] empty_next;
 
   logic       write_half [TILES];
   logic [3:0] write_end [TILES];
@@ -41,13 +45,13 @@ module vcu_merge import vcu_pkg::*; (
   logic [15:0] bank_source_next [TILES];
 
   logic [3:0] take_q [TILES];
-  logic [2:0] offset_q [TILES];
+  logic [SLOTS-1:0] owner_q [TILES];
+  logic [SLOTS-1:0] empty_q;
   logic [2:0] rotate_q [TILES];
   logic [7:0] oldest_half_q [TILES];
   logic       row_pending;
 
   logic [SLOTS*RECORD_BITS-1:0] window [TILES];
-  logic [SLOTS-1:0]             owner [TILES];
   logic [SLOTS*RECORD_BITS-1:0] packed_row;
 
   // arriving counts
@@ -132,7 +136,9 @@ module vcu_merge import vcu_pkg::*; (
     end
   end
 
-  // take and remaining count, one candidate per possible sum
+  // take, remaining count and row slots, one candidate per possible sum
+  // The slots a tile owns in the row are chosen here with its take, so that the packing in the next cycle
+  // starts from a register and not from a subtraction and compare.
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
       for (int e = 0; e < SLOTS; e++) begin
@@ -142,6 +148,9 @@ module vcu_merge import vcu_pkg::*; (
           take_candidate[t][e] = 4'(available[t][2:0]);
         end
         available_candidate[t][e] = available[t] - 5'(take_candidate[t][e]) + 5'(arriving_next[t]);
+        for (int s = 0; s < SLOTS; s++) begin
+          owner_candidate[t][e][s] = s >= e && s - e < int'(take_candidate[t][e]);
+        end
       end
     end
   end
@@ -151,9 +160,11 @@ module vcu_merge import vcu_pkg::*; (
       if (row_ready && !exclusive_full[t]) begin
         take[t] = take_candidate[t][exclusive[t]];
         available_next[t] = available_candidate[t][exclusive[t]];
+        owner_next[t] = owner_candidate[t][exclusive[t]];
       end else begin
         take[t] = '0;
         available_next[t] = available[t] + 5'(arriving_next[t]);
+        owner_next[t] = '0;
       end
     end
   end
@@ -174,9 +185,32 @@ module vcu_merge import vcu_pkg::*; (
 
   assign any_available = available[0] != 0 || available[1] != 0 || available[2] != 0 || available[3] != 0 || available[4] != 0 || available[5] != 0 || available[6] != 0 || available[7] != 0;
 
+  // empty slots of the row
+  // The row is filled from slot 0 up to the saturated sum of all available counts, so the empty flags need
+  // no priority order and leave the packing with a register instead of an eight-tile OR.
+  always_comb begin
+    logic [3:0] term [TILES];
+    logic [3:0] pair [TILES/2];
+    logic [3:0] quad [TILES/4];
+    for (int t = 0; t < TILES; t++) begin
+      term[t] = {available_full[t], available[t][2:0]};
+    end
+    for (int i = 0; i < TILES / 2; i++) begin
+      pair[i] = saturating_add(term[2*i], term[2*i+1]);
+    end
+    for (int i = 0; i < TILES / 4; i++) begin
+      quad[i] = saturating_add(pair[2*i], pair[2*i+1]);
+    end
+    total_available = saturating_add(quad[0], quad[1]);
+    for (int s = 0; s < SLOTS; s++) begin
+      empty_next[s] = !(row_ready && (total_available[3] || s < int'(total_available[2:0])));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_pending <= 1'b0;
+      empty_q <= '1;
       for (int t = 0; t < TILES; t++) begin
         available[t] <= '0;
         write_half[t] <= 1'b0;
@@ -186,9 +220,11 @@ module vcu_merge import vcu_pkg::*; (
           bank_source[t][2*b +: 2] <= 2'(b);
         end
         take_q[t] <= '0;
+        owner_q[t] <= '0;
       end
     end else begin
       row_pending <= row_ready && any_available;
+      empty_q <= empty_next;
       for (int t = 0; t < TILES; t++) begin
         available[t] <= available_next[t];
         write_half[t] <= write_end[t][3];
@@ -196,13 +232,13 @@ module vcu_merge import vcu_pkg::*; (
         write_position[t] <= write_position_next[t];
         bank_source[t] <= bank_source_next[t];
         take_q[t] <= take[t];
+        owner_q[t] <= owner_next[t];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
-      offset_q[t] <= exclusive[t];
       rotate_q[t] <= read_pointer[t][2:0] - exclusive[t];
       for (int b = 0; b < SLOTS; b++) begin
         oldest_half_q[t][b] <= read_pointer[t][3] ^ (3'(b) < read_pointer[t][2:0]);
@@ -228,26 +264,15 @@ module vcu_merge import vcu_pkg::*; (
 
   // selection, second stage
   always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        owner[t][s] = 4'(3'(s) - offset_q[t]) < take_q[t];
-      end
-    end
-  end
-
-  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [RECORD_BITS-1:0] slot;
-      logic                   empty;
       slot = '0;
-      empty = 1'b1;
       for (int t = 0; t < TILES; t++) begin
-        if (owner[t][s]) begin
+        if (owner_q[t][s]) begin
           slot = slot | window[t][s*RECORD_BITS +: RECORD_BITS];
-          empty = 1'b0;
         end
       end
-      packed_row[s*RECORD_BITS +: RECORD_BITS] = empty ? RECORD_EMPTY : slot;
+      packed_row[s*RECORD_BITS +: RECORD_BITS] = empty_q[s] ? RECORD_EMPTY : slot;
     end
   end
 

@@ -16,6 +16,7 @@ module vcu_reset import vcu_pkg::*; (
   logic                  reset_internal_n;
   logic                  column_reset_n;
   logic                  core_delay;
+  logic                  wire_delay;
   logic                  feed_delay;
   logic                  merge_delay;
   logic                  list_delay;
@@ -44,15 +45,16 @@ module vcu_reset import vcu_pkg::*; (
     end
   end
 
-  // The tiles see this copy through the column register and their own input register, so the top's
-  // copies are delayed by the same two stages. Each unit has its own copy of the last stage to keep the
-  // fan-out of each flop to one unit.
+  // The tiles see this copy through the broadcast's wire stage, the column register and their own input
+  // register, so the top's copies are delayed by the same three stages. Each unit has its own copy of the
+  // last stage to keep the fan-out of each flop to one unit.
   always_ff @(posedge clk) begin
     core_delay <= reset_internal_n;
-    feed_delay <= core_delay;
-    merge_delay <= core_delay;
-    list_delay <= core_delay;
-    register_delay <= core_delay;
+    wire_delay <= core_delay;
+    feed_delay <= wire_delay;
+    merge_delay <= wire_delay;
+    list_delay <= wire_delay;
+    register_delay <= wire_delay;
   end
 
   assign tile_reset_n = column_reset_n;

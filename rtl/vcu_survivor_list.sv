@@ -167,17 +167,19 @@ module vcu_survivor_list import vcu_pkg::*; (
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
+      read_last_1 <= 1'b0;
+      read_last_2 <= 1'b0;
     end else begin
       read_valid_1 <= issue;
       read_valid_2 <= read_valid_1;
+      read_last_1 <= issue_last;
+      read_last_2 <= read_last_1;
     end
   end
 
   always_ff @(posedge clk) begin
     read_list_1 <= !write_list;
-    read_last_1 <= issue_last;
     read_list_2 <= read_list_1;
-    read_last_2 <= read_last_1;
   end
 
   assign read_data = read_list_2 ? sram_rdata[1] : sram_rdata[0];
@@ -259,10 +261,17 @@ module vcu_survivor_list import vcu_pkg::*; (
   always_ff @(posedge output_clk) begin
     if (!buffer_empty) begin
       srv_rd_data <= head_data;
-      srv_rd_last <= head_last;
     end else begin
       srv_rd_data <= read_data;
-      srv_rd_last <= read_last_2;
+    end
+  end
+
+  // srv_rd_last is a control output, so it is reset and kept off the gated clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      srv_rd_last <= 1'b0;
+    end else if (output_load) begin
+      srv_rd_last <= buffer_empty ? read_last_2 : head_last;
     end
   end
 

@@ -14,7 +14,7 @@ module vcu_tb;
   localparam int LATENCY_LIMIT = 22;
 
   // core reset at the ports
-  localparam int RESET_FALL_LIMIT = 4;
+  localparam int RESET_FALL_LIMIT = 5;
   localparam int RESET_LOW_MIN = 16;
   localparam int RESET_RISE_LIMIT = 20;
 

@@ -5,7 +5,7 @@ module vcu_reset_x_tb;
 
   // A core reset has acted 4 clk cycles after rst_n is first sampled low (Interface specification,
   // section Resets). The APB outputs are registers that apb_rst_n clears directly.
-  localparam int CORE_SETTLE = 4;
+  localparam int CORE_SETTLE = 5;
   localparam int APB_SETTLE = 1;
 
   int core_reset_cycles = 1;
