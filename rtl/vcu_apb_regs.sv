@@ -31,6 +31,8 @@ module vcu_apb_regs import vcu_pkg::*; (
   logic [1:0] port_stretch_count;
   logic       port_reset_n;
   logic       request_sync;
+  logic       decode;
+  logic       decoded;
   logic       access;
   logic       write_enable;
   logic       write_error;
@@ -82,7 +84,19 @@ module vcu_apb_regs import vcu_pkg::*; (
   );
 
   // handshake
-  assign access = request_sync && !acknowledge;
+  // The first cycle of a request loads the address decode, and the access follows a cycle later.
+  assign decode = request_sync && !acknowledge && !decoded;
+  assign access = request_sync && !acknowledge && decoded;
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      decoded <= 1'b0;
+    end else if (decode) begin
+      decoded <= 1'b1;
+    end else if (access) begin
+      decoded <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
@@ -103,14 +117,15 @@ module vcu_apb_regs import vcu_pkg::*; (
   end
 
   // address decode
-  // The address is held for the whole request, and the synchronized request rises a cycle after the decode
-  // has sampled the settled address, so the decode is registered ahead of the read and write.
+  // The address crosses from apb_clk held stable, so it is sampled only under the synchronized request.
   always_ff @(posedge clk) begin
-    select_enable <= request_address == ADDRESS_ENABLE;
-    select_error <= request_address == ADDRESS_ERROR;
-    select_count_all <= request_address == ADDRESS_COUNT_ALL;
-    for (int t = 0; t < TILES; t++) begin
-      select_count_tile[t] <= request_address == ADDRESS_COUNT_TILE + 10'(t);
+    if (decode) begin
+      select_enable <= request_address == ADDRESS_ENABLE;
+      select_error <= request_address == ADDRESS_ERROR;
+      select_count_all <= request_address == ADDRESS_COUNT_ALL;
+      for (int t = 0; t < TILES; t++) begin
+        select_count_tile[t] <= request_address == ADDRESS_COUNT_TILE + 10'(t);
+      end
     end
   end
 
