@@ -119,6 +119,28 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      -
      - Top placement and first global route
+   * - 10
+     - e4c2327
+     - vcu
+     - GDS, full sign-off (SIGNOFF FAIL)
+     - -58.9 sign-off
+     - -1,570
+     - -394 in shift mode
+     - 574
+     - 20 (151 router)
+     - 14,955
+     - Top routed and its first full sign-off run
+   * - 11
+     - 8e47bc5
+     - vcu
+     - GDS, sign-off of slack, electrical, clocks, crossings and routing
+     - -15.5 sign-off
+     - -32
+     - -305 in shift mode
+     - 322
+     - 0 router
+     -
+     - Top routed after the broadcast wire stage
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
