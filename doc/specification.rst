@@ -220,11 +220,11 @@ Floorplan
 .. |tile_area| replace:: 5,120 um\ :sup:`2`
 .. |tile_width| replace:: 101.952 um
 .. |tile_height| replace:: 52.380 um
-.. |channel| replace:: 4.464 um
-.. |die_width| replace:: 421.2 um
-.. |die_height| replace:: 210.6 um
+.. |channel| replace:: 11.664 um
+.. |die_width| replace:: 442.8 um
+.. |die_height| replace:: 221.4 um
 .. |figures_source| replace:: the trial placement of the tile at LANES = 5
-.. |spine| replace:: 105.84 um
+.. |spine| replace:: 116.64 um
 
 The outline is 2:1 with four tiles above and four below an east-west spine. The tiles are at most 12 um apart and flush with the die edge. The north row is the south row mirrored about the x axis (MX), so every tile's pins lie on its spine-facing edge.
 
@@ -252,12 +252,12 @@ A counts the cells of the routed tile, so it is taken from a trial placement wit
    die                   |die_width| x |die_height|
    ====================  ==============
 
-The floorplan scripts round the tile to the row (0.27 um) and site (0.054 um) grid, and round the spine up from 104 um to |spine| so that the die stays on the row grid and the east tiles' pins stay on track with every channel at or below 12 um. The tile's die includes a 0.54 um margin round its core (1.08 um at the pin edge).
+The floorplan scripts round the tile to the row (0.27 um) and site (0.054 um) grid, and round the spine up from its least height to |spine| so that the die stays on the row grid and the east tiles' pins stay on track with every channel at or below 12 um. The tile's die includes a 0.54 um margin round its core (1.08 um at the pin edge).
 
 Spine
 ~~~~~
 
-The SRAM is 16.72 um wide and 84 um tall with all of its pins on the left edge on M4, so the SRAMs stand upright in R0 or MY with their pins facing the logic they serve. An SRAM blocks M1 to M4 and the tiles block M1 to M6, so an east-west wire can pass an SRAM group only on M6 over it, or on M2, M4 and M6 in the cell rows above and below it. The spine is 104 um tall to leave at least 10 um of rows above and below every SRAM (84 + 2 x 10). M7 is vertical and M8 and M9 carry power, so no other layer runs east-west in the spine.
+The SRAM is 16.72 um wide and 84 um tall with all of its pins on the left edge on M4, so the SRAMs stand upright in R0 or MY with their pins facing the logic they serve. An SRAM blocks M1 to M4 and the tiles block M1 to M6, so an east-west wire can pass an SRAM group only on M6 over it, or on M2, M4 and M6 in the cell rows above and below it. A spine of 104 um would leave the least 10 um of rows above and below every SRAM (84 + 2 x 10). The first global routes at 105.84 um overflowed in the rows below the eastern vertex SRAM pair, where the survivor bus of tile 4, the broadcast to tile 4 and the feeder's own wires meet the channel's mouth, so the least height is 116 um. That leaves about 16 um of rows above and below the SRAMs and brings the channels between tiles to |channel|, just within the 12 um allowed. M7 is vertical and M8 and M9 carry power, so no other layer runs east-west in the spine.
 
 From west to east the spine holds
 

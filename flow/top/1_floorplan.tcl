@@ -47,6 +47,23 @@ while 1 {
     set highest [expr {($highest / $track_pitch) * $track_pitch}]
     if {$lowest <= $highest} {
       set sram_y [expr {(($lowest + $highest) / 2 / $track_pitch) * $track_pitch}]
+      if {$sram_spare_rows eq "south"} {
+        set sram_y $highest
+      }
+      # Both SRAM edges stay clear of the rails, whose via stacks under the straps would otherwise sit
+      # closer to the SRAM's M4 than the spacing rule allows.
+      set clearance [dbu $sram_rail_clearance]
+      while {$sram_y >= $lowest} {
+        set bottom [expr {$sram_y % $row_height}]
+        set top [expr {($sram_y + $sram_height) % $row_height}]
+        if {min($bottom, $row_height - $bottom, $top, $row_height - $top) >= $clearance} {
+          break
+        }
+        incr sram_y -$track_pitch
+      }
+      if {$sram_y < $lowest} {
+        error "no SRAM row position between [um $lowest] and [um $highest] um clears the rails"
+      }
       break
     }
   }

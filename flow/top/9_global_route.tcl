@@ -12,6 +12,15 @@ global_route -congestion_report_file $report_dir/9_congestion.rpt -allow_congest
 # repair on routed wires
 estimate_parasitics -global_routing
 run_hook global_route
+
+# The scan ports of the eastern columns keep the short buffers that placement gave them, which take twice the
+# time of a chain of large inverters over the same 340 um. They are taken out, so that repair builds them anew
+# on the routes. An empty list would strip every buffer, the clock tree too.
+set scan_repeaters [repeaters_of [scan_port_nets]]
+if {[llength $scan_repeaters] > 0} {
+  remove_buffers {*}$scan_repeaters
+  estimate_parasitics -global_routing
+}
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 # Setup repair leaves the tree as built and keeps the hold buffers of the tree stage, so that the registers

@@ -230,3 +230,77 @@ proc report_stage {stage} {
   report_clock_arrivals $report_dir/${stage}_clock.rpt
   unset_case_analysis [get_ports $scan_enable_port]
 }
+
+# the nets from an input pin back through its repeaters to their driver
+proc repeater_nets_back {pin} {
+  set nets {}
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    lappend nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || ![repeater [get_cells -of_objects $driver]]} {
+      return $nets
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  }
+}
+
+# the nets from an output pin on through its repeaters to their load
+proc repeater_nets_forward {pin} {
+  set nets {}
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    lappend nets $net
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1 || ![repeater [get_cells -of_objects $loads]]} {
+      return $nets
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+  }
+}
+
+proc repeater {cell} {
+  set library_cell [get_lib_cells -of_objects $cell]
+  return [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}]
+}
+
+# scan ports of the tiles in the two eastern columns, with their repeaters
+proc scan_port_nets {} {
+  set nets {}
+  foreach tile {u_tile_2 u_tile_3 u_tile_6 u_tile_7} {
+    foreach pin [get_pins $tile/scan_in*] {
+      lappend nets {*}[repeater_nets_back $pin]
+    }
+    foreach pin [get_pins $tile/scan_out*] {
+      lappend nets {*}[repeater_nets_forward $pin]
+    }
+  }
+  return $nets
+}
+
+# survivor outputs of the south-west tile, up to their column registers
+proc west_survivor_nets {} {
+  set nets {}
+  foreach tile {u_tile_4} {
+    foreach pin [get_pins $tile/srv_*] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend nets {*}[repeater_nets_forward $pin]
+      }
+    }
+  }
+  return $nets
+}
+
+# the repeaters that the given nets pass through
+proc repeaters_of {nets} {
+  set cells {}
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $pin]
+      if {[repeater $cell]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}

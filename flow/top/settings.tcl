@@ -15,8 +15,12 @@ set die_aspect 2.0
 set tile_master vcu_tile
 set sram_master fakeram_256x128
 set tile_channel_max 12.0
-set spine_min_height 104.0
+set spine_min_height 116.0
 set sram_row_margin 10.0
+# Rows beyond the least margin go south of the SRAMs, where the buses of tile 4 and the feeder's wires
+# meet at the mouth of the eastern vertex channel. The north rows carried little at the first routes.
+set sram_spare_rows south
+set sram_rail_clearance 0.1
 set sram_row_halo 0.03
 set tile_row_gap 0.1
 set sram_channel_halo 1.0
