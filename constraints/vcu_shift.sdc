@@ -42,3 +42,9 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# apb crossings
+# With scan_en high every scan flop takes its scan input, so the functional D pins carry nothing in this mode.
+# Their paths from apb_clk into clk are the synchronized crossings of the functional constraints, and are left
+# out of hold here. The chains' own crossings, through the lockup latches into scan inputs, stay timed.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_pins -hierarchical */D]
