@@ -5,6 +5,11 @@ proc hook_settings {} {
 
   # The spine is less than half full, so area is cheap against period.
   set_opt_config -area_per_period 10
+
+  # The scan ports of the two eastern columns cross 220 to 340 um of spine within the west ports'
+  # budgets, and the survivor bus of tile 4 crosses the whole vertex SRAM group in the rows below it. Both are kept
+  # to M6 and M7, which have 40% less resistance than M4 and pass over the SRAMs.
+  set_net_routing -layers M6-M7 [concat [scan_port_nets] [west_survivor_nets]]
 }
 
 # cause of each failing register at global route: logic, wire or skew
