@@ -131,3 +131,43 @@ top-droute: $(TOP_LAYOUT)/10_detail_route.odb
 top-final: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 top-signoff: top-final
 	signoff run signoff/vcu.toml --out build/signoff_top_full
+
+# hand-off views of the routed top
+TOP_VIEWS_SDC ?= constraints/vcu_views.sdc
+TOP_VIEW_THREADS ?= 4
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+
+top_tile_view = $(patsubst %_ss.lib,%_$(1).lib,$(TOP_TILE_LIB))
+
+# the finish stage leaves final.spef out where extraction refuses the layout
+$(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/11_finish.odb
+	@test -f $@ || { echo "no $@: extraction refused the layout, see $(TOP_REPORTS)/11_finish.rpt"; exit 1; }
+
+TOP_VIEW_INPUTS := $(call top_sums,$(TOP_FLOW)/12_abstract.tcl $(TOP_COMMON) $(TOP_VIEWS_SDC) \
+	$(TOP_LAYOUT)/11_finish.odb $(TOP_LAYOUT)/final.spef)
+
+# $(1) is the corner, in a laypnr session of its own
+define top_view_run
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS) $(TOP_ABSTRACT)
+	@echo "laypnr 12_abstract_$(1)"
+	@start=$$(date +%s); \
+	if $(TOP_ENV) TOP_VIEWS_SDC=$(TOP_VIEWS_SDC) TOP_CORNER=$(1) laypnr -threads $(TOP_VIEW_THREADS) \
+		-exit $(TOP_FLOW)/12_abstract.tcl > $(TOP_LOGS)/12_abstract_$(1).log 2>&1; then \
+		echo "12_abstract_$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_LOGS)/run_times.txt; \
+	else \
+		tail -20 $(TOP_LOGS)/12_abstract_$(1).log; exit 1; \
+	fi
+endef
+
+# the LEF comes with the slow view
+$(TOP_ABSTRACT)/vcu.lef $(TOP_ABSTRACT)/vcu_ss.lib &: $(TOP_VIEW_INPUTS) $(call top_sums,$(call top_tile_view,ss))
+	$(call top_view_run,ss)
+
+$(TOP_ABSTRACT)/vcu_tt.lib: $(TOP_VIEW_INPUTS) $(call top_sums,$(call top_tile_view,tt))
+	$(call top_view_run,tt)
+
+$(TOP_ABSTRACT)/vcu_ff.lib: $(TOP_VIEW_INPUTS) $(call top_sums,$(call top_tile_view,ff))
+	$(call top_view_run,ff)
+
+.PHONY: top-abstract
+top-abstract: $(TOP_ABSTRACT)/vcu.lef $(TOP_ABSTRACT)/vcu_ss.lib $(TOP_ABSTRACT)/vcu_tt.lib $(TOP_ABSTRACT)/vcu_ff.lib
