@@ -3,12 +3,13 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := synth
 
-# placed databases whose netlists the equivalence check proves, once the layout's rules are there
+# routed databases whose netlists the equivalence check proves, once the layout's rules are there
 TILE_LAYOUT_DB ?= $(if $(wildcard tools/tile.mk),build/vcu_tile/12_finish.odb)
-TOP_LAYOUT_DB ?= $(if $(wildcard tools/top.mk),build/vcu/layout/6_place.odb)
+TOP_LAYOUT_DB ?= $(if $(wildcard tools/top.mk),build/vcu/layout/11_finish.odb)
 
 include tools/synth.mk
 -include tools/bench.mk tools/tile.mk tools/top.mk tools/scan.mk tools/reset_x.mk
+include handoff.mk
 
 TILE_PLACED_DEF := build/vcu_tile/place.def
 TOP_PLACED_DEF := build/vcu/layout/6_place.def
@@ -32,12 +33,13 @@ floorplan-check: tile-check top-check
 ci: ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan
 
 ci-design:
-	signoff run signoff/vcu_tile.toml --only lock,design,bench,mutants --out build/ci/tile
-	signoff run signoff/vcu.toml --only lock,design,bench,mutants --out build/ci/top
+	signoff run signoff/vcu_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile
+	signoff run signoff/vcu.toml --only lock,design,bench,mutants,coverage --out build/ci/top
 
-ci-flow: place
+# the flow at full size through detailed routing and extraction, at both levels
+ci-flow: tile-final top-final
 
-# negative placed slack passes only where signoff/pending lists it
+# negative slack, router violations and unrouted nets pass only where signoff/pending lists them
 ci-slack: ci-flow
 	python3 scripts/check_slack.py
 
@@ -64,7 +66,13 @@ pictures:
 signoff:
 	$(MAKE) tile-final tile-abstract top-final
 	@failed=0; \
-	for target in tile-signoff top-signoff scan-check reset-check floorplan-check; do \
+	for target in tile-signoff top-signoff scan-check reset-check floorplan-check vt-check; do \
 		$(MAKE) $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# threshold-voltage mix of each routed level
+.PHONY: vt-check
+vt-check: build/vcu_tile/final.def build/vcu/layout/final.def
+	python3 scripts/check_vt_mix.py vcu_tile --def build/vcu_tile/final.def --report build/vcu_tile/reports/vt_mix.rpt
+	python3 scripts/check_vt_mix.py vcu --def build/vcu/layout/final.def --report build/vcu/reports/vt_mix.rpt

@@ -33,7 +33,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master getName] in $fillers} continue
   set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
+# signal nets with more than one pin and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
 report_to final.rpt {
+  puts "unrouted nets: $unrouted"
   puts [format "cell area %.1f um2 without fill, core %.1f um2, utilization %.1f%%" $logic_area [core_area] \
     [expr {100.0 * $logic_area / [core_area]}]]
   puts [vt_mix]

@@ -37,7 +37,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   incr placed
 }
+# signal nets with more than one pin and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
 set channel [open $report_dir/11_finish.rpt a]
 puts $channel [format "cells without fill and taps %d, cell area %.1f um2" $placed $area]
+puts $channel "unrouted nets: $unrouted"
 puts $channel "parasitics: $parasitics"
 close $channel
