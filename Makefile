@@ -8,7 +8,7 @@ TILE_LAYOUT_DB ?= $(if $(wildcard tools/tile.mk),build/vcu_tile/12_finish.odb)
 TOP_LAYOUT_DB ?= $(if $(wildcard tools/top.mk),build/vcu/layout/11_finish.odb)
 
 include tools/synth.mk
--include tools/bench.mk tools/tile.mk tools/top.mk tools/scan.mk tools/reset_x.mk
+-include tools/bench.mk tools/tile.mk tools/top.mk tools/scan.mk tools/reset_x.mk tools/flat.mk
 include handoff.mk
 
 TILE_PLACED_DEF := build/vcu_tile/place.def
@@ -66,7 +66,7 @@ pictures:
 signoff:
 	$(MAKE) tile-final tile-abstract top-final
 	@failed=0; \
-	for target in tile-signoff top-signoff scan-check reset-check floorplan-check vt-check; do \
+	for target in tile-signoff top-signoff scan-check reset-check floorplan-check vt-check flat-timing-check; do \
 		$(MAKE) $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \
 	exit $$failed
