@@ -44,7 +44,13 @@ set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # apb crossings
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == D"]
 # With scan_en high every scan flop takes its scan input, so the functional D pins carry nothing in this mode.
-# Their paths from apb_clk into clk are the synchronized crossings of the functional constraints, and are left
-# out of hold here. The chains' own crossings, through the lockup latches into scan inputs, stay timed.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_pins -hierarchical */D]
+# Their paths from apb_clk registers into clk are the synchronized crossings of the functional constraints, and are
+# left out of hold here. The chains' own crossings, through the lockup latches into scan inputs, stay timed.
+set_false_path -hold -from [all_registers -clock apb_clk -clock_pins] -to $clk_data_pins
+# apb_rst_n enters its clk synchronizer as in the functional mode, so it is bounded by its budget and one shift
+# period instead of timed against clk
+set_max_delay 12000 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_clocks clk]
+# no hold check on the same crossing, which the synchronizer absorbs
+set_false_path -hold -from [get_ports apb_rst_n] -to [get_clocks clk]

@@ -1,7 +1,7 @@
 ogeechee-vcu design review
 ==========================
 
-The plan was reviewed against the requirements before design work, and every fault shown with a failing case was fixed in the specification. Rows R1 to R15 come from the Design review of the architecture plan. Rows C1 to C4 come from the second review of the plan.
+The plan was reviewed against the requirements before design work, and every fault shown with a failing case was fixed in the specification. Rows R1 to R15 come from the Design review of the architecture plan. Rows C1 to C4 come from the second review of the plan, and C5 to C7 from the review of the taller spine that the first global routes called for.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,18 @@ The plan was reviewed against the requirements before design work, and every fau
      - serious
      - The core end is held in reset for four more ``clk`` cycles after the synchronized release.
      - ``vcu_tb +test=apb_reset`` with one-cycle pulses. The race between the two synchronizers does not occur in a zero-delay simulation, so the run shows only that a write cut by a pulse takes effect once or not at all. The fix rests on the hold being longer than the request synchronizer's two stages.
+   * - C5
+     - Every tile has its pin field at x 23 to 78 um of its edge, so the buses of tiles 0 and 4 cross the eastern vertex SRAM. Counted with the plan's track reserves that cut holds about 1,914 wires against 2,029 usable tracks (94%), above the 70% budget, and the first routes overflowed at the mouth of the eastern vertex channel.
+     - serious
+     - The spine grows to 116.64 um with every spare row south of the SRAMs, tile 4's survivor bus is kept to M6 and M7, a soft blockage keeps cells out of the rows east of the channel's mouth, and the global route is repeated with more rounds after repair. The specification's cut table now names the missing buses.
+     - Spine cut report of the global route (run record "Top with a taller spine and a routed repair")
+   * - C6
+     - 116.64 um is the last spine height on the grid that keeps the tile channels within 12 um (11.664 um), so no further height is left for the spine.
+     - minor
+     - The spare rows are put south of the SRAMs, where the overflow was, rather than split evenly, so that the height is used where it is needed.
+     - Floorplan check (tile channels) and the spine cut report
+   * - C7
+     - The scan pins of tiles 3 and 7 move 21.6 um farther from the west ports, to about 343 um, against budgets of 284 ps in and 320 ps out that the scan paths already missed by 15.5 ps.
+     - serious
+     - The scan nets of the eastern columns are kept to M6 and M7, their placement buffers are taken out at global route so that repair builds faster chains, and a routed repair mends the rest on extracted parasitics.
+     - Sign-off slack check, setup in func mode at SS (run record "Top with a taller spine and a routed repair")

@@ -270,7 +270,7 @@ From west to east the spine holds
 * the survivor SRAM group, two pairs arranged like the vertex group, one pair per list
 * the read port at the east end
 
-The ray queues sit east of the vertex group so that only the ray port crosses it, not the eight records of a block start. Each tile places its pin field on the part of its edge nearest its column register, which keeps column 0 and column 3 buses off the SRAM groups.
+The ray queues sit east of the vertex group so that only the ray port crosses it, not the eight records of a block start. Every tile is the same block, so each has its pin field at the same place on its edge (x 23 to 78 um of the tile). The fields of tiles 0 and 4 therefore lie under the vertex SRAM group, and their buses cross the eastern vertex SRAM on their way to the column registers, the feeder and the merge network.
 
 East-west cut budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -279,15 +279,15 @@ Each cut across the spine must use no more than 70% of its usable east-west trac
 
 .. table:: Usable east-west tracks
 
-   =====  ========  ==============  ===========  ======  ==============  ===========  ======
-   layer  pitch     over an SRAM    tracks       usable  middle cut      tracks       usable
-   =====  ========  ==============  ===========  ======  ==============  ===========  ======
-   M2     0.036 um  20 um of rows   518          155     104 um of rows  2,696        809
-   M4     0.048 um  20 um of rows   417          250     104 um of rows  2,167        1,300
-   M6     0.064 um  104 um          1,625        1,219   104 um          1,625        1,219
-   total                                         1,624                                3,328
-   70%                                           1,137                                2,330
-   =====  ========  ==============  ===========  ======  ==============  ===========  ======
+   =====  ========  ================  ======  ======  ================  ======  ======
+   layer  pitch     over an SRAM      tracks  usable  middle cut        tracks  usable
+   =====  ========  ================  ======  ======  ================  ======  ======
+   M2     0.036 um  32.6 um of rows   846     254     116.6 um of rows  3,024   907
+   M4     0.048 um  32.6 um of rows   680     408     116.6 um of rows  2,430   1,458
+   M6     0.064 um  116.6 um          1,822   1,367   116.6 um          1,822   1,367
+   total                                      2,029                             3,732
+   70%                                        1,420                             2,612
+   =====  ========  ================  ======  ======  ================  ======  ======
 
 The survivor bits of the tiles are 8 x 128 = 1,024, half from each side of the middle, each tile's 128 with 4 valid bits and 4 merge credit bits. The broadcast is L x 48 vertex bits plus 19 control and credit wires per column (two valids, the first-beat flag, the 14-bit block index and two credit returns). A ray record is 128 bits per tile, and each tile's 8 scan inputs and 8 scan outputs run from the west edge. The texture bus runs north to south on M7 and does not enter these cuts.
 
@@ -309,10 +309,10 @@ The survivor bits of the tiles are 8 x 128 = 1,024, half from each side of the m
    list rows to the read port                              256
    list control                                            16
    total                                      870          552          1,866
-   share of usable tracks                     54%          34%          56%
+   share of usable tracks                     43%          27%          50%
    =========================================  ===========  ===========  ===========
 
-The vertex SRAM column is the cut over the easternmost vertex SRAM, the worst of its group. The survivor column is the cut over the second or third survivor SRAM, where the write row to the far pair and the near pair's read rows overlap. The middle cut is the centre line, with the merge network's selection on it so that one half's records cross. At L = 5 the broadcast grows to 518 and the middle cut to 1,962 (59%). The first global route of the top confirms these budgets with the overflow and per-layer usage in the gcells over each SRAM group and in the middle.
+The vertex SRAM column is the cut over the easternmost vertex SRAM, the worst of its group. The survivor column is the cut over the second or third survivor SRAM, where the write row to the far pair and the near pair's read rows overlap. The middle cut is the centre line, with the merge network's selection on it so that one half's records cross. At L = 5 the broadcast grows to 518 and the middle cut to 1,962 (53%). The table leaves out the buses of tiles 0 and 4 (about 522 wires each at L = 5), which cross the eastern vertex SRAM because of the shared pin field. With them the vertex cut holds about 1,914 wires, 94% of the usable tracks counted with the reserves above, so the plan's budget is not met there. The router's own count, which takes its layer adjustments in place of these reserves, is the figure that the layout is held to: the spine cut report of every global route gives the crossing wires and usable tracks of each cut, and the overflow in the gcells around it.
 
 Texture bus
 ~~~~~~~~~~~

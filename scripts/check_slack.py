@@ -19,6 +19,7 @@ FIGURES = [
     ("vcu_routed_hold", TOP / "11_finish.rpt", r"^hold: worst slack (-?[0-9.]+) ps,", "slack"),
     ("vcu_router_violations", TOP / "10_detail_route.rpt", r"^router violations: ([0-9]+)", "count"),
     ("vcu_unrouted_nets", TOP / "11_finish.rpt", r"^unrouted nets: ([0-9]+)$", "count"),
+    ("vcu_spine_overflow", TOP / "10_global_route_cuts.rpt", r"^spine overflow ([0-9]+) tracks", "count"),
 ]
 
 

@@ -3,20 +3,19 @@ set ::clock_tree_built 1
 load_stage 9_global_route $timing_corners
 set_propagated_clock [all_clocks]
 
-# the router's report lists one violation a block
-proc count_markers {file} {
-  set markers 0
-  if {[file exists $file]} {
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-      if {[string match violation* [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $channel
-  }
-  return $markers
-}
+# global route afresh
+# Repair's incremental routes in the stage before leave a few single-track overflows. A route that starts
+# afresh from the saved placement, and ranks no net by its slack, clears most of them, and the routed repair
+# after detailed routing wins back what that costs in timing. Its cut report gives the spine's final figures.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_adjustments
+global_route -congestion_report_file $report_dir/10_congestion.rpt -congestion_iterations $route_congestion_iterations \
+  -early_end 0 -critical_nets_percentage 0 -allow_congestion -verbose
+write_guides $result_dir/10_global_route.guide
+set cut_guide $result_dir/10_global_route.guide
+set cut_table $report_dir/10_gcells.csv
+set cut_report $report_dir/10_global_route_cuts.rpt
+source flow/top/spine_cuts.tcl
 
 proc route_in_detail {} {
   global report_dir min_routing_layer max_routing_layer droute_end_iter

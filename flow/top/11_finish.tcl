@@ -1,6 +1,6 @@
 source flow/top/common.tcl
 set ::clock_tree_built 1
-load_stage 10_detail_route $timing_corners
+load_stage 10_eco $timing_corners
 set_propagated_clock [all_clocks]
 
 filler_placement $fill_cells

@@ -265,6 +265,16 @@ foreach {region boxes prefixes} $regions {
   puts "floorplan: region $region holds [llength [dict get $members $region]] cells"
 }
 
+# wire room east of the vertex channel's mouth
+# The rows below the eastern vertex SRAM and on to tile 5 carry tile 4's buses, the broadcast and the feeder's
+# own wires, and were the last to overflow. A soft blockage over the rows just above the pass-through band
+# keeps the placer's cells out of them, while repair may still put buffers there.
+set mouth_west [expr {$vertex_x + 3 * $sram_width + 2 * $pair_channel}]
+set mouth_east [expr {int($tile_step / $track_pitch) * $track_pitch + [dbu $mouth_overhang]}]
+set mouth_top [expr {$band_bottom + int(ceil(double([dbu $mouth_depth]) / $row_height)) * $row_height}]
+set mouth [odb::dbBlockage_create $block $mouth_west $band_bottom $mouth_east $mouth_top]
+$mouth setSoft
+
 # pins
 # Every west interface lands between the tiles' edges, and clk sits on the spine's centre line. The texture
 # bus enters north and leaves south at the same x over the outer three quarters of the width, so that it runs

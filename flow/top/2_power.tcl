@@ -28,7 +28,8 @@ add_pdn_stripe -grid block -layer M6 -width $spine_m6_width -pitch $spine_m6_pit
   -number_of_straps $m6_count
 add_pdn_stripe -grid block -layer M7 -width $mesh_m7_width -pitch $mesh_m7_pitch -offset $mesh_m7_offset
 add_pdn_stripe -grid block -layer M8 -width $mesh_m8_width -pitch $mesh_m8_pitch -offset 2.0
-add_pdn_stripe -grid block -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch -offset 2.0
+# without its own extension the M9 straps end 9 nm past the die, and the abstract then shows pins outside it
+add_pdn_stripe -grid block -layer M9 -width $mesh_m9_width -pitch $mesh_m9_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}

@@ -92,6 +92,28 @@ set chains [lmap chain $chains {
   set chain
 }]
 
+# A synchronizer's first stage may feed its own second stage and nothing else, so every chain takes the
+# second stage right after the first, from whichever chain it was in.
+proc chain_position {chains prefix} {
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set position [lsearch -glob [lmap member [lindex $chains $index] {plain_name [lindex $member 0]}] "$prefix*"]
+    if {$position >= 0} {
+      return [list $index $position]
+    }
+  }
+  error "no scan flop named $prefix*"
+}
+
+foreach first [lsearch -all -inline -glob [lmap member [concat {*}$chains] {plain_name [lindex $member 0]}] \
+    $sync_first_stage_pattern] {
+  regexp {^(.*)stage1} $first -> head
+  lassign [chain_position $chains ${head}stage2] index position
+  set second [lindex $chains $index $position]
+  lset chains $index [lreplace [lindex $chains $index] $position $position]
+  lassign [chain_position $chains ${head}stage1] index position
+  lset chains $index [linsert [lindex $chains $index] [expr {$position + 1}] $second]
+}
+
 proc port_net {name} {
   global block
   set port [$block findBTerm $name]

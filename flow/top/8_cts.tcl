@@ -3,6 +3,7 @@ load_stage 6_place $timing_corners
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_routing_adjustments
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
@@ -27,6 +28,8 @@ foreach pin [$clock_net getITerms] {
 # tree
 # the platform prices clock wires at 51 ohm/um, against 19 on M5, where the trunk is routed
 set_wire_rc -clock -layer $clock_wire_layer
+# The tree is built at SS, while the clock pins' slew limit holds at TT, where edges are about a third faster.
+set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # SRAM clock pins on the register tree
@@ -45,7 +48,16 @@ foreach pin $srams {
       set best_distance $distance
     }
   }
-  $pin connect [[$best findITerm CLK] getNet]
+  set leaf [[$best findITerm CLK] getNet]
+  $pin connect $leaf
+
+  # The SRAM's clock pin loads the leaf as much as some fifty flops, so the leaf's driver becomes the largest
+  # clock buffer.
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      [$driver getInst] swapMaster [$db findMaster $clock_root_buffer]
+    }
+  }
 }
 
 # port budgets count from the mean arrival of the built tree

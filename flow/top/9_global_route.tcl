@@ -15,8 +15,13 @@ run_hook global_route
 
 # The scan ports of the eastern columns keep the short buffers that placement gave them, which take twice the
 # time of a chain of large inverters over the same 340 um. They are taken out, so that repair builds them anew
-# on the routes. An empty list would strip every buffer, the clock tree too.
-set scan_repeaters [repeaters_of [scan_port_nets]]
+# on the routes, all but the buffer at each port. An empty list would strip every buffer, the clock tree too.
+set scan_repeaters {}
+foreach cell [repeaters_of [scan_port_nets]] {
+  if {![port_buffer $cell]} {
+    lappend scan_repeaters $cell
+  }
+}
 if {[llength $scan_repeaters] > 0} {
   remove_buffers {*}$scan_repeaters
   estimate_parasitics -global_routing

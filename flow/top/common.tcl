@@ -291,6 +291,16 @@ proc west_survivor_nets {} {
   return $nets
 }
 
+# a repeater whose input comes straight from a port or whose output goes straight to one
+proc port_buffer {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # the repeaters that the given nets pass through
 proc repeaters_of {nets} {
   set cells {}
@@ -303,4 +313,19 @@ proc repeaters_of {nets} {
     }
   }
   return [lsort -unique $cells]
+}
+
+# the router's report lists one violation a block
+proc count_markers {file} {
+  set markers 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match violation* [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  return $markers
 }

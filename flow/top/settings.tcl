@@ -21,6 +21,8 @@ set sram_row_margin 10.0
 # meet at the mouth of the eastern vertex channel. The north rows carried little at the first routes.
 set sram_spare_rows south
 set sram_rail_clearance 0.1
+set mouth_overhang 1.0
+set mouth_depth 6.0
 set sram_row_halo 0.03
 set tile_row_gap 0.1
 set sram_channel_halo 1.0
@@ -84,6 +86,7 @@ set min_clock_layer M4
 set max_power_layer M9
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 set cut_budget 0.70
+set route_congestion_iterations 100
 
 # clock tree
 set timing_corners {SS FF}
@@ -91,6 +94,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_max_slew 75
 set sram_clock_pin clk
 set tile_clock_pin clk
 
@@ -101,6 +105,12 @@ set final_hold_margin 10
 
 # detailed route
 set droute_end_iter 64
+
+# routed repair
+# Flat timing counts the tiles' registers into the mean arrival that the port budgets start from, which puts
+# the outputs about 9 ps later than the top alone reads them, so the repair aims that much higher.
+set eco_setup_margin 12
+set eco_hold_margin 5
 
 # fill
 # each threshold voltage has its own implant, so every flavour brings its own fill
