@@ -9,7 +9,8 @@ SCAN_PATTERN_BITS ?= 200
 # the routed tile once it exists, else the placed one
 SCAN_TILE_NETLIST ?= $(firstword $(wildcard build/vcu_tile/final.v) build/vcu_tile/6_place.v)
 SCAN_TILE_CHAINS ?= build/vcu_tile/scan_chains.txt
-SCAN_TOP_DB ?= build/vcu/layout/6_place.odb
+# the routed top once it exists, else the placed one
+SCAN_TOP_DB ?= $(firstword $(wildcard build/vcu/layout/11_finish.odb) build/vcu/layout/6_place.odb)
 SCAN_TOP_CHAINS ?= build/vcu/reports/5_scan_chains.txt
 # left empty, the netlist is written from a copy of SCAN_TOP_DB
 SCAN_TOP_NETLIST ?=
@@ -49,13 +50,13 @@ scan-check-top:
 	@cp $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/top/vcu_tile.v
 	@cp $(SCAN_TILE_CHAINS) $(SCAN_BUILD)/top/tile_scan_chains.txt
 ifeq ($(SCAN_TOP_NETLIST),)
-	@cp $(SCAN_TOP_DB) $(SCAN_BUILD)/top/6_place.odb
-	@cd $(SCAN_BUILD)/top && sha256sum 6_place.odb > source.txt
+	@cp $(SCAN_TOP_DB) $(SCAN_BUILD)/top/layout.odb
+	@cd $(SCAN_BUILD)/top && sha256sum layout.odb > source.txt
 	@echo "netlist of $(SCAN_TOP_DB)"
-	@LAYOUT_DB=$(SCAN_BUILD)/top/6_place.odb LAYOUT_NETLIST=$(SCAN_BUILD)/top/vcu.v \
+	@LAYOUT_DB=$(SCAN_BUILD)/top/layout.odb LAYOUT_NETLIST=$(SCAN_BUILD)/top/vcu.v \
 		laypnr -threads $(SCAN_THREADS) -exit tools/write_netlist.tcl > $(SCAN_BUILD)/top/write_netlist.log 2>&1 \
 		|| { tail -5 $(SCAN_BUILD)/top/write_netlist.log; exit 1; }
-	@rm $(SCAN_BUILD)/top/6_place.odb
+	@rm $(SCAN_BUILD)/top/layout.odb
 	@echo "vcu.v written from $(SCAN_TOP_DB)" >> $(SCAN_BUILD)/top/source.txt
 else
 	@cp $(SCAN_TOP_NETLIST) $(SCAN_BUILD)/top/vcu.v

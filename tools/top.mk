@@ -88,9 +88,13 @@ $(TOP_LAYOUT)/10_detail_route.odb: $(call top_sums,$(TOP_FLOW)/10_detail_route.t
 		$(TOP_LAYOUT)/9_global_route.odb)
 	$(call top_run,10_detail_route)
 
+# the ECO stage mends the last setup misses on the routed database
+$(TOP_LAYOUT)/10_eco.odb: $(call top_sums,$(TOP_FLOW)/10_eco.tcl $(TOP_COMMON) $(TOP_LAYOUT)/10_detail_route.odb)
+	$(call top_run,10_eco)
+
 # final.spef is left out where extraction refuses a layout that still has shorts
 $(TOP_LAYOUT)/11_finish.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v &: \
-		$(call top_sums,$(TOP_FLOW)/11_finish.tcl $(TOP_COMMON) $(TOP_LAYOUT)/10_detail_route.odb)
+		$(call top_sums,$(TOP_FLOW)/11_finish.tcl $(TOP_COMMON) $(TOP_LAYOUT)/10_eco.odb)
 	$(call top_run,11_finish)
 
 # cells, SRAMs and tiles merged under the routed top; the SRAM has no layout in the platform

@@ -25,3 +25,9 @@ proc hook_global_route {} {
   # crosstalk, which no limit asks for: 13,000 buffers, 500 ps of setup and the spine overflowed.
   set_signoff_parts -noise_cures 0
 }
+
+# the routed repair of the ECO stage, on extracted parasitics, with its own routing and extraction
+proc hook_routed_repair {} {
+  repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -extract_args "-ext_model_file $::platform_dir/rcx_patterns.rules"
+}
