@@ -56,7 +56,7 @@ ci-floorplan: floorplan-check
 pictures:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/vcu_tile/final.def LAYOUT_RESOLUTION=0.2 \
 		LAYOUT_IMAGE=runs/vcu_tile_layout.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/vcu/layout/6_place.def LAYOUT_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=build/vcu/layout/6_place.def LAYOUT_RESOLUTION=0.25 \
 		LAYOUT_MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/vcu_tile/abstract/vcu_tile.lef" \
 		LAYOUT_IMAGE=runs/vcu_layout.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
