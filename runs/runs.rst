@@ -141,6 +141,127 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0 router
      -
      - Top routed after the broadcast wire stage
+   * - 12
+     - trial on d425943
+     - vcu
+     - global route, spine 112 um
+     - -78.0 global route
+     - -897
+     - +10.0
+     - 141
+     -
+     -
+     - Top with a taller spine and a routed repair
+   * - 13
+     - trial on d425943
+     - vcu
+     - routed, spine 116.64 um, SRAMs centred, scan repeaters rebuilt
+     - -31.8 flow
+     - -154
+     - +7.8
+     - 118
+     - 0 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 14
+     - trial on d425943
+     - vcu
+     - routed, spare rows south of the SRAMs
+     - +2.0 flow
+     - 0
+     - +6.0
+     - 13
+     - 24 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 15
+     - 548764d
+     - vcu
+     - GDS, sign-off of slack, electrical, crossings (stopped before the rest)
+     - -4.4 flow, -0.7 sign-off
+     - -44
+     - +6.3
+     - 12
+     - 0 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 16
+     - trial on d84f109
+     - vcu
+     - routed, soft blockage at the channel's mouth
+     - -19.7 flow
+     - -20
+     - +7.4
+     - 4
+     - 0 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 17
+     - trial on d84f109
+     - vcu
+     - GDS, second global route and the routed repair
+     - -23.9 routed, +9.1 after the repair
+     - 0
+     - +8.2
+     - 1
+     - 0 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 18
+     - trial on 0a1d82d
+     - vcu
+     - GDS, sign-off up to the rtl check (stopped)
+     - +2.5 flow, met at sign-off
+     - 0
+     - +8.5, met at sign-off
+     - 3
+     - 0 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 19
+     - trial on 0a1d82d
+     - vcu
+     - GDS, fresh global route before detailed routing
+     - +12.4 flow
+     - 0
+     - +6.6
+     - 2
+     - 0 router
+     -
+     - Top with a taller spine and a routed repair
+   * - 20
+     - 389c73e
+     - vcu
+     - GDS, views, flat timing and own checks
+     - +7.4 flow (-23.0 before the repair), -4.3 flat
+     - 0
+     - +5.6 flow, +5.6 flat at FF
+     - 0
+     - 0 router
+     - 15,374
+     - Top with a taller spine and a routed repair
+   * - 21
+     - 389c73e
+     - vcu
+     - full sign-off, SIGNOFF PASS
+     - +19.9 sign-off
+     - 0
+     - +5.0 at SS, +6.1 at FF
+     -
+     - 0
+     -
+     - Top with a taller spine and a routed repair
+   * - 22
+     - 389c73e
+     - vcu_tile
+     - full sign-off of the tile rebuilt from an empty build folder, SIGNOFF PASS (figures equal to run 7)
+     - +17.8 sign-off
+     - 0
+     - +11.4 at FF
+     -
+     - 0
+     - 3,210
+     - Routed tile and its first sign-off
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".

@@ -1,4 +1,23 @@
 name,figure,value
+vcu,bench_block_cycles,9
+vcu,bench_buffered_block_cycles,9
+vcu,bench_burst48_block_cycles,12
+vcu,bench_burst_block_cycles,9
+vcu,bench_latency_cycles,18
+vcu,bench_latency_port_cycles,31
+vcu,cell_area_um2,15388.4
+vcu,core_area_um2,51409.1
+vcu,die_area_um2,98035.9
+vcu,excepted_endpoints,161
+vcu,exceptions,10
+vcu,hold_slack_ns,0.004991
+vcu,max_delays_ns,20.418
+vcu,period_ns,0.709
+vcu,power_mw,176.588
+vcu,setup_slack_ns,0.019929
+vcu,synth_cells,61364
+vcu,timed_endpoints,91704
+vcu,wire_length_um,1.21703e+06
 vcu_tile,bench_tile_block_cycles,9
 vcu_tile,bench_tile_latency_cycles,8
 vcu_tile,cell_area_um2,3209.92
