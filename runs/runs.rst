@@ -230,7 +230,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      - Top with a taller spine and a routed repair
    * - 20
-     - 389c73e
+     - e77d453
      - vcu
      - GDS, views, flat timing and own checks
      - +7.4 flow (-23.0 before the repair), -4.3 flat
@@ -241,7 +241,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 15,374
      - Top with a taller spine and a routed repair
    * - 21
-     - 389c73e
+     - e77d453
      - vcu
      - full sign-off, SIGNOFF PASS
      - +19.9 sign-off
@@ -252,7 +252,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      - Top with a taller spine and a routed repair
    * - 22
-     - 389c73e
+     - e77d453
      - vcu_tile
      - full sign-off of the tile rebuilt from an empty build folder, SIGNOFF PASS (figures equal to run 7)
      - +17.8 sign-off

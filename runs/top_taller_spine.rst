@@ -6,7 +6,7 @@ in the spine, setup on the scan ports of the eastern tiles (-15.5 ps at sign-off
 shift mode on the APB crossings (-305 ps), and clock-pin slew at TT. Runs 12 to 21 took the
 top from the same synthesized netlist and the same routed tile through the flow again, each
 with the fixes that the run before called for. Runs 12 to 19 were made in scratch build
-folders from the working tree, run 20 is the flow of commit 389c73e with its own checks, and
+folders from the working tree, run 20 is the flow of commit e77d453 with its own checks, and
 run 21 the full sign-off run on it. The RTL did not change.
 
 Spine overflow
@@ -112,7 +112,7 @@ Results
    sign-off verdict                  SIGNOFF FAIL (run 10)    SIGNOFF PASS (run 21)
    ================================  =======================  ===========================
 
-The sign-off command ran in full on the layout of commit 389c73e (``make top-signoff``, with
+The sign-off command ran in full on the layout of commit e77d453 (``make top-signoff``, with
 ``--record``) and passed every check in both modes at SS, TT and FF::
 
    PASS  crossings    8 of 8 items passed, 338 s
@@ -142,5 +142,5 @@ proven equal to the RTL. In flat timing the port registers lie at most 21.1 ps f
 mean clock arrival at SS, and each tile's edge registers within 20.8 ps of it.
 
 Not run: flat timing at TT and in shift mode, and ``make signoff`` as one target; its parts
-were run one by one on the same build. CI's own build of commit 389c73e from an empty folder
+were run one by one on the same build. CI's own build of commit f81ab5e, with the same layout scripts, from an empty folder
 and an empty home passed ``.ci/run`` in 26.7 minutes with the same figures.
