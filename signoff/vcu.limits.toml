@@ -85,8 +85,14 @@ load_ff = 10.0
 # sustained workload of the top testbench
 [[goal]]
 figure = "bench_block_cycles"
-max = 12                          # ceil(45/L) at L = 4
+max = 9                           # ceil(45/L) at L = 5
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline, from the tile at 62% of its routed cell area (3,210 um2), four tiles a row,
+# 2:1 with the 116.64 um spine and 11.664 um channels: 444.4 x 222.2 um, with room for the grid
+[[goal]]
+figure = "die_area_um2"
+max = 99000

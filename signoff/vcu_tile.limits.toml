@@ -24,3 +24,13 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# tile testbench: one ray-block pair every ceil(45/L) cycles at L = 5
+[[goal]]
+figure = "bench_tile_block_cycles"
+max = 9
+
+# outline at 62% of the routed cell area (3,210 um2) with the core margins, with room for the grid
+[[goal]]
+figure = "die_area_um2"
+max = 5420
