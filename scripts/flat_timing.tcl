@@ -5,21 +5,35 @@ if {$corner ni {SS FF}} {
 }
 set scene [string tolower $corner]
 
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq ""} {
+  set ::env(SIGNOFF_MODE) func
+}
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift}} {
+  error "SIGNOFF_MODE must be func or shift, not $mode"
+}
+
 # inputs
-foreach {name variable default} {
+foreach {name variable default} [subst -nocommands {
   top_netlist FLAT_TOP_NETLIST build/vcu/layout/final.v
   top_spef FLAT_TOP_SPEF build/vcu/layout/final.spef
   tile_netlist FLAT_TILE_NETLIST build/vcu_tile/final.v
   tile_spef FLAT_TILE_SPEF build/vcu_tile/final.spef
-  sdc_file FLAT_SDC constraints/vcu_func.sdc
+  sdc_file FLAT_SDC constraints/vcu_$mode.sdc
   out_dir FLAT_RESULTS build/vcu/flat
-} {
+}] {
   set $name $default
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     set $name $::env($variable)
   }
 }
-set out_dir $out_dir/$scene
+foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef $sdc_file] {
+  if {![file isfile $file]} {
+    error "$file is missing"
+  }
+}
+set out_dir $out_dir/$mode/$scene
+puts "mode $mode at $corner, constraints $sdc_file"
 file mkdir $out_dir
 set summary [open $out_dir/summary.txt.new w]
 
@@ -27,8 +41,12 @@ proc stage {name} {
   puts [format "stage %-12s %6.0f s" $name [elapsed_run_time]]
 }
 
+# The functional figures keep their plain names, which signoff/pending uses, and the others carry their mode.
 proc figure {key kind value unit {detail ""}} {
-  global summary scene
+  global summary scene mode
+  if {$mode ne "func"} {
+    set key [regsub {^vcu_flat_} $key vcu_flat_${mode}_]
+  }
   puts $summary [string trimright "${key}_$scene $kind $value $unit $detail"]
   flush $summary
 }
@@ -118,9 +136,6 @@ dict with counts {
 # constraints
 # The port budgets count from the built tree's mean register arrival, as in sign-off. Here the tiles'
 # registers count in that mean too, which puts the reference earlier than in the top's own timing.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set ::env(SIGNOFF_MODE) func
-}
 set clock_tree_built 1
 # clk and apb_clk are unrelated, and their crossings are bounded by set_max_delay alone
 suppress_message STA 1010
