@@ -29,11 +29,23 @@ every slot of both rings. Each of the five was seen to fail its new test, for ex
 
 Three survivors are equivalent and got no test:
 
-- ``vcu_mask_queue.sv:71``, count bit 1 stuck at 0 in the full test: the queue then reads
-  full at counts 4 and 6, and the count never passes 4.
-- ``vcu_merge.sv:78``, a bit of the rotating priority comparison stuck at 1: the comparison
-  gives the same result for every pointer value.
-- ``vcu_feeder.sv:331``, the block index register's bit 0 inverted at its output: the
-  inverted output also feeds the register's hold path, so the bit toggles every cycle
-  between loads, and the tiles sample it an even number of cycles after the load. The
+- ``vcu_mask_queue.sv:71``, count bit 1 stuck at 0 in the full test. The queue is four deep
+  (the specification's mask queue of four), so the count has three bits and the full test is
+  a compare with 4. With bit 1 held at 0 it still reads 4 as full and differs only at a
+  count of 6. The tile pushes a mask only while the queue is not full (``take = block_ready
+  & ~queue_full``) and pops only a valid head, so the count stays within 0 to 4 and never
+  reaches 6. Back-pressure starts at exactly the same cycle in both designs, so no port can
+  see the mutant. A probe of the real queue in the top's bench runs (not kept in the bench)
+  saw the count reach 4 in three runs, with 71,806 tile cycles at full between them, never
+  pass 4, and the mutated full test agree with the real one in every cycle. The benches on a
+  mutated copy of the RTL gave the same cycle counts as on the real RTL in every run.
+- ``vcu_merge.sv:78`` (now ``:82``), a bit of the rotating priority comparison stuck at 1:
+  the comparison gives the same result for every pointer value.
+- ``vcu_feeder.sv:331`` (now ``:344``), the block index register's bit 0 inverted at its
+  output: the inverted output also feeds the register's hold path, so the bit toggles every
+  cycle between loads, and the tiles sample it an even number of cycles after the load. The
   same inversion written into the RTL fails the workload run at once.
+
+The sign-off command still lists the three as survivors in every run with the default draw,
+since its own proof does not settle them, and both bars are met with them (27 of 30 over all
+modules and 20 of 20 in control logic in the run of commit 36252f0).
