@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets of the specification.
+"""Hold a laid-out level and its flow settings to the floorplan and scan targets of the specification.
 
-Usage: check_floorplan.py {tile,top} --def PLACED.def --settings flow/LEVEL/settings.tcl [--lef BLOCK.lef]
+Usage: check_floorplan.py {tile,top} --def LAYOUT.def --settings flow/LEVEL/settings.tcl [--lef BLOCK.lef]
 
 Exits 0 when every check passes, 1 on any miss and 2 on an input that cannot be read.
 """
@@ -215,7 +215,8 @@ def overlaps(a, b):
 def check_tile(design, settings, sizes, checker):
     target = TARGETS["tile"]
     x0, y0, x1, y1 = design["die"]
-    cells = [c for c in design["components"].values() if c["master"] in sizes and not c["master"].startswith("TAP")]
+    cells = [c for c in design["components"].values() if c["master"] in sizes
+             and not c["master"].startswith(("TAP", "DECAP", "FILLER"))]
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells)
     rows = design["rows"]
     if not rows:
@@ -227,7 +228,10 @@ def check_tile(design, settings, sizes, checker):
     planned = float(settings.get("target_utilization", "nan"))
     checker.check("utilization target", abs(planned - target["utilization"]) < 1e-6,
                   f"flow plans {planned:.0%}, specification {target['utilization']:.0%}")
-    checker.note("utilization", f"placed cells {area:.0f} um2 over a core of {core_area:.0f} um2: {utilization:.1%}")
+    # the target is given in whole percent, so the routed tile must read it when rounded
+    checker.check("utilization", round(utilization * 100) == round(target["utilization"] * 100),
+                  f"cells {area:.1f} um2 without taps and fill over a core of {core_area:.1f} um2: {utilization:.1%}, "
+                  f"target {target['utilization']:.0%}")
 
     outside = [n for n, c in design["components"].items() if c["master"] in sizes and c["placed"]
                and not (core[0] - 1e-3 <= c["x"] and c["x"] + sizes[c["master"]][0] <= core[2] + 1e-3

@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--channel", type=float, default=3.0, help="gap between tiles (um)")
     parser.add_argument("--spine", type=float, default=104.0, help="spine height (um)")
-    parser.add_argument("--margins", type=float, nargs=4, default=[0.54, 0.54, 0.54, 1.08],
+    parser.add_argument("--margins", type=float, nargs=4, default=[0.54, 0.54, 0.54, 0.54],
                         metavar=("LEFT", "RIGHT", "BOTTOM", "TOP"), help="core margins (um)")
     args = parser.parse_args()
 

@@ -8,8 +8,7 @@ set die_height 52.380
 set core_margin_left 0.54
 set core_margin_right 0.54
 set core_margin_bottom 0.54
-# leaves the M5 pins clear of the M5 straps, which end at the core edge
-set core_margin_top 1.08
+set core_margin_top 0.54
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
