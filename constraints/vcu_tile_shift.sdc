@@ -23,6 +23,8 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# the top pads the hold of the scan inputs, as in the functional mode
+set_input_delay {*}$outside -min 50 [get_ports scan_in*]
 
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -122,3 +122,13 @@ The plan was reviewed against the requirements before design work, and every fau
      - serious
      - The scan nets of the eastern columns are kept to M6 and M7, their placement buffers are taken out at global route so that repair builds faster chains, and a routed repair mends the rest on extracted parasitics.
      - Sign-off slack check, setup in func mode at SS (run record "Top with a taller spine and a routed repair")
+   * - C8
+     - The routed tile held 3,210 um\ :sup:`2` of cells, 62.7% of its core, against 62%. Hold buffers (112 um\ :sup:`2`), setup buffers (99 um\ :sup:`2`) and the port buffers (45 um\ :sup:`2`) came after the outline was sized, and a lower hold margin or an area recovery pass after repair each moved the area by under 3 um\ :sup:`2`.
+     - minor
+     - The core margin at the pin edge is 0.54 um like the other three, since the pins already sit on tracks clear of the M5 straps. The die is unchanged and the core grows to 5,175 um\ :sup:`2`.
+     - Floorplan check (utilization of the routed tile, 61.5% to 62.5%)
+   * - C9
+     - A tile's scan outputs leave about 150 ps after the mean clock arrival, through a clock-gated chain-end flop and a buffer pair, and the top then needs about 200 ps to take those of tiles 3 and 7 to its west edge. The top's repair missed on these paths at every stage, and flat timing missed by 4.3 ps at SS.
+     - serious
+     - The tile's scan outputs get 0.55 ns in place of 0.40 ns, so that the tile delivers them about 30 ps sooner. A chain end on an ungated flop was tried first and lay 30 um from the pin, which made the arc 37 ps longer. The scan inputs, which missed at the top once its budgets started from the extracted tree, count on 0.05 ns of minimum delay from the top, so that the tile no longer pads their hold with about 100 ps at SS.
+     - Sign-off slack check of the tile, flat timing at SS

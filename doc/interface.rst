@@ -67,10 +67,10 @@ The tile's pins lie on its north edge, which faces the spine in the south row (R
    ``srv_credit``    4           in         clk         0.40 ns
    ``scan_en``       1           in         clk         ``shift`` mode only, 2.0 ns
    ``scan_in``       8           in         clk         0.40 ns
-   ``scan_out``      8           out        clk         0.40 ns
+   ``scan_out``      8           out        clk         0.55 ns
    ================  ==========  =========  ==========  ============================
 
-The minimum delay of every tile port is 0, and in ``shift`` mode every tile port has 2.0 ns.
+The minimum delay of every tile port is 0 except ``scan_in``, which has 0.05 ns in both modes, and in ``shift`` mode every tile port has 2.0 ns.
 
 Formats
 -------

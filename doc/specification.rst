@@ -217,7 +217,7 @@ Floorplan
 
 .. |synth_area| replace:: 2,684 um\ :sup:`2`
 .. |placed_area| replace:: 3,179 um\ :sup:`2`
-.. |tile_area| replace:: 5,120 um\ :sup:`2`
+.. |tile_area| replace:: 5,175 um\ :sup:`2`
 .. |tile_width| replace:: 101.952 um
 .. |tile_height| replace:: 52.380 um
 .. |channel| replace:: 11.664 um
@@ -252,7 +252,7 @@ A counts the cells of the routed tile, so it is taken from a trial placement wit
    die                   |die_width| x |die_height|
    ====================  ==============
 
-The floorplan scripts round the tile to the row (0.27 um) and site (0.054 um) grid, and round the spine up from its least height to |spine| so that the die stays on the row grid and the east tiles' pins stay on track with every channel at or below 12 um. The tile's die includes a 0.54 um margin round its core (1.08 um at the pin edge).
+The floorplan scripts round the tile to the row (0.27 um) and site (0.054 um) grid, and round the spine up from its least height to |spine| so that the die stays on the row grid and the east tiles' pins stay on track with every channel at or below 12 um. The tile's die includes a 0.54 um margin round its core. The pins on the north edge sit on tracks clear of the M5 straps, so that edge needs no wider margin.
 
 Spine
 ~~~~~
@@ -331,11 +331,13 @@ The top's side of the path holds the column register's clock-to-Q (about 90 ps f
    ===============  ==========  =====
    ports            max         min
    ===============  ==========  =====
-   every input      0.40 ns     0
-   every output     0.40 ns     0
+   ``scan_in``      0.40 ns     0.05 ns
+   other inputs     0.40 ns     0
+   ``scan_out``     0.55 ns     0
+   other outputs    0.40 ns     0
    ===============  ==========  =====
 
-The minimum of 0 makes the tile hold-clean by itself. At the top the real minimum is at least the column register's clock-to-Q, which covers the skew left between the two sides. In ``shift`` mode every tile port has 2.0 ns against the 10 ns shift clock, as the top's ports do. ``scan_en`` reaches the scan enables and the clock gates' test enables through a buffer tree and is timed in ``shift`` mode only.
+The scan ports are the exception. The scan outputs leave the chain-end flop next to the pin, and the top takes them on to its west edge, about 340 um from the eastern tiles, within the top's own output budget of 320 ps. With the tile's arc of about 150 ps after the mean clock arrival, the top missed on these paths at every stage of its flow, so the tile keeps them to 0.55 ns, about 140 ps. The scan inputs come the same way, and with a minimum of 0 the tile padded the hold of each chain's first flop with about 100 ps at SS, which the eastern tiles' 100 ps and more of top wire made needless. Their minimum is 0.05 ns, which covers that hold, and the top pads the scan inputs of the western tiles itself, in both modes. The minimum of 0 makes the tile hold-clean by itself on every other port. At the top the real minimum is at least the column register's clock-to-Q, which covers the skew left between the two sides. In ``shift`` mode every tile port has 2.0 ns against the 10 ns shift clock, as the top's ports do. ``scan_en`` reaches the scan enables and the clock gates' test enables through a buffer tree and is timed in ``shift`` mode only.
 
 Power
 -----

@@ -23,11 +23,18 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# the scan ports run across the top to its west edge, so the tile keeps its outputs short and counts on
+# the top for the hold of its inputs
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.05, 0.4]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.05, 2.0]
 
 [[timing.port]]
 name = ["*"]

@@ -76,7 +76,7 @@ proc enable_tree {net depth} {
     if {[$pin isOutputSignal]} continue
     incr fanout
     set inst [$pin getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       set branch [enable_tree [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
       foreach key {sinks buffers others} { dict incr result $key [dict get $branch $key] }
       dict incr result buffers
