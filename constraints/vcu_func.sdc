@@ -50,7 +50,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # west: scan
 set_input_delay {*}$outside -max 284 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 320 [get_ports scan_out*]
+# The flow sets scan_out_reserve, since flat timing takes the budgets from the register nearest the mean
+# arrival of all registers, the tiles' included, which lies up to 9 ps earlier than the top's own. Sign-off,
+# flat timing and the views read the budget alone.
+set scan_out_budget 320
+if {[info exists scan_out_reserve]} {
+    set scan_out_budget [expr {320 + $scan_out_reserve}]
+}
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # east: survivor read

@@ -9,13 +9,54 @@ set_propagated_clock [all_clocks]
 # after detailed routing wins back what that costs in timing. Its cut report gives the spine's final figures.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_routing_adjustments
-global_route -congestion_report_file $report_dir/10_congestion.rpt -congestion_iterations $route_congestion_iterations \
-  -early_end 0 -critical_nets_percentage 0 -allow_congestion -verbose
-write_guides $result_dir/10_global_route.guide
 set cut_guide $result_dir/10_global_route.guide
 set cut_table $report_dir/10_gcells.csv
 set cut_report $report_dir/10_global_route_cuts.rpt
-source flow/top/spine_cuts.tcl
+
+proc route_afresh {} {
+  global report_dir route_congestion_iterations cut_guide
+  global_route -congestion_report_file $report_dir/10_congestion.rpt -congestion_iterations $route_congestion_iterations \
+    -early_end 0 -critical_nets_percentage 0 -allow_congestion -verbose
+  write_guides $cut_guide
+  uplevel #0 source flow/top/spine_cuts.tcl
+}
+
+route_afresh
+
+# local relief
+# The spine's rows run full on every horizontal layer, so a route can end a track over in a few gcells. Each
+# such gcell gets a placement blockage over it and the gcells around it for one legalization, which moves the
+# cells there aside, and the route is made afresh.
+set relief_history [list [expr {int($spine_overflow)}]]
+for {set round 1} {$round <= $relief_rounds && $spine_overflow > 0} {incr round} {
+  set blockages {}
+  set last_x [expr {[llength $grid_x] - 1}]
+  set last_y [expr {[llength $grid_y] - 1}]
+  for {set i 0} {$i < $last_x} {incr i} {
+    foreach j $spine_rows {
+      foreach layer $layers {
+        lassign [dict get $gcells $i $j [$layer getName]] capacity usage
+        if {$usage > $capacity} {
+          lappend blockages [odb::dbBlockage_create $block \
+            [lindex $grid_x [expr {max(0, $i - $relief_reach)}]] [lindex $grid_y [expr {max(0, $j - $relief_reach)}]] \
+            [lindex $grid_x [expr {min($last_x, $i + $relief_reach + 1)}]] \
+            [lindex $grid_y [expr {min($last_y, $j + $relief_reach + 1)}]]]
+          break
+        }
+      }
+    }
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement
+  route_afresh
+  lappend relief_history [expr {int($spine_overflow)}]
+}
+set channel [open $report_dir/10_relief.rpt w]
+puts $channel "spine overflow after each route: [join $relief_history {, }]"
+close $channel
 
 proc route_in_detail {} {
   global report_dir min_routing_layer max_routing_layer droute_end_iter

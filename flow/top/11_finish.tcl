@@ -1,4 +1,6 @@
 source flow/top/common.tcl
+# the finished layout is reported on the budgets alone, as sign-off reads them
+unset scan_out_reserve
 set ::clock_tree_built 1
 load_stage 10_eco $timing_corners
 set_propagated_clock [all_clocks]
@@ -24,6 +26,9 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
   write_spef $result_dir/final.spef
   read_spef -corner ss $result_dir/final.spef
   read_spef -corner ff $result_dir/final.spef
+  # the port budgets' reference register is picked again on the extracted clock arrivals, as in sign-off
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 report_stage 11_finish

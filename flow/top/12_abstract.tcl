@@ -21,6 +21,7 @@ read_timing_views [list $corner]
 read_db $result_dir/11_finish.odb
 read_spef $result_dir/final.spef
 set ::clock_tree_built 1
+unset scan_out_reserve
 read_sdc $views_sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]

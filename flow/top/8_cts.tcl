@@ -1,5 +1,6 @@
 source flow/top/common.tcl
 load_stage 6_place $timing_corners
+free_hold_cells
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_routing_adjustments

@@ -1,6 +1,7 @@
 source flow/top/common.tcl
 set ::clock_tree_built 1
 load_stage 8_cts $timing_corners
+free_hold_cells
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -51,6 +51,11 @@ proc tile_view {corner} {
   return $view
 }
 
+proc free_hold_cells {} {
+  global hold_delay_cells
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
+
 proc load_stage {stage {corners SS}} {
   global result_dir sdc_file platform_dir dont_use_cells
   read_timing_views $corners

@@ -9,6 +9,9 @@ set result_dir build/vcu/layout
 set report_dir build/vcu/reports
 set vt_flavours {L R SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+# The delay cells are barred with the weak xp sizes. From the clock tree on they pad hold in place of chains
+# of plain buffers, with less area for the same delay.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
 set die_aspect 2.0
@@ -84,7 +87,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set max_power_layer M9
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
+# M2 keeps a fifth of its tracks back: at a quarter the rows south of the SRAMs ran full on M2 in every run,
+# and every run routed with no router violations there, also those with global-route overflow.
+set routing_adjustments {M2 0.20 M3 0.25 M4 0.15 M5 0.25 M6 0.10 M7 0.25}
 set cut_budget 0.70
 set route_congestion_iterations 100
 
@@ -100,16 +105,27 @@ set tile_clock_pin clk
 
 # repair after the tree
 set final_setup_margin 5
-# sign-off times each corner alone, and flat timing reads hold a few picoseconds worse than the top alone
-set final_hold_margin 10
+# Sign-off reads hold within 3 ps of the flow once the port budgets start from the extracted tree, and the
+# scan outputs
+# Read by the constraints: flat timing takes the port budgets from the register nearest the mean arrival of
+# all registers, the tiles' included, up to 9 ps earlier than the top's own, so the flow's repair keeps the
+# scan outputs this far inside their budget.
+set scan_out_reserve 10
+
+# routed repair holds 5 ps on extracted wires, so placement and global routing pad to 6 ps.
+set final_hold_margin 6
+
+# local relief of the spine after the fresh global route: rounds, and gcells around each full one
+set relief_rounds 3
+set relief_reach 1
 
 # detailed route
 set droute_end_iter 64
 
 # routed repair
-# Flat timing counts the tiles' registers into the mean arrival that the port budgets start from, which puts
-# the outputs about 9 ps later than the top alone reads them, so the repair aims that much higher.
-set eco_setup_margin 12
+# Sign-off's extraction reads register paths 8 ps better than the flow's and long wires up to 8 ps worse,
+# which the scan inputs of the tiles carry, so the repair aims 10 ps higher.
+set eco_setup_margin 10
 set eco_hold_margin 5
 
 # fill
