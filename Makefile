@@ -60,16 +60,32 @@ pictures:
 		LAYOUT_MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/vcu_tile/abstract/vcu_tile.lef" \
 		LAYOUT_IMAGE=runs/vcu_layout.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-# every level from a clean checkout to GDS, then the sign-off command and the own checks;
+# every level from a clean checkout to GDS, then the sign-off command at both levels and every own check;
 # it runs outside CI, and what fails is the next work
-.PHONY: signoff
+# The checks run side by side once both levels are built, the top's sign-off run first since it takes longest.
+# Each leaves its log and a PASS or FAIL line in build/signoff_logs.
+SIGNOFF_CORES ?= 4
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 2
+SIGNOFF_STEPS := top-signoff tile-signoff scan-check reset-check floorplan-check vt-check flat-timing-check
+SIGNOFF_LOGS := build/signoff_logs
+
+.PHONY: signoff signoff-steps
 signoff:
 	$(MAKE) tile-final tile-abstract top-final
-	@failed=0; \
-	for target in tile-signoff top-signoff scan-check reset-check floorplan-check vt-check flat-timing-check; do \
-		$(MAKE) $$target || { echo "signoff: $$target failed"; failed=1; }; \
-	done; \
-	exit $$failed
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_ARGS="--record $(SIGNOFF_ARGS)" signoff-steps || status=1; \
+	cat $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/summary.txt || status=1; \
+	grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/tile-signoff.log $(SIGNOFF_LOGS)/top-signoff.log >> $(SIGNOFF_LOGS)/summary.txt || status=1; \
+	cat $(SIGNOFF_LOGS)/summary.txt; exit $$status
+
+signoff-steps: $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+
+$(SIGNOFF_LOGS)/%.status:
+	@echo "signoff step $*"
+	@start=$$(date +%s); \
+	if $(MAKE) $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $* $$(( $$(date +%s) - start )) s" > $@; test $$result = PASS
 
 # threshold-voltage mix of each routed level
 .PHONY: vt-check
