@@ -114,10 +114,10 @@ tile-route: $(TILE_BUILD)/$(TILE_ROUTED).odb
 tile-final: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds
 tile-abstract: $(TILE_ABSTRACT)
 tile-image: $(TILE_BUILD)/place.png
-tile-check: $(TILE_BUILD)/place.def
+tile-check: $(TILE_BUILD)/final.def
 	python3 scripts/check_floorplan.py tile --def $< --settings $(TILE_FLOW)/settings.tcl \
 		--report $(TILE_BUILD)/reports/check_floorplan.rpt
 tile-early: $(TILE_BUILD)/place.def
 	signoff run signoff/vcu_tile.toml --early $< --out build/signoff_early_tile
 tile-signoff: tile-final
-	signoff run signoff/vcu_tile.toml --out build/signoff_tile_full
+	signoff run signoff/vcu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_tile_full

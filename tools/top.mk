@@ -134,7 +134,7 @@ top-groute: $(TOP_LAYOUT)/9_global_route.odb
 top-droute: $(TOP_LAYOUT)/10_detail_route.odb
 top-final: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds
 top-signoff: top-final
-	signoff run signoff/vcu.toml --out build/signoff_top_full
+	signoff run signoff/vcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_top_full
 
 # hand-off views of the routed top
 TOP_VIEWS_SDC ?= constraints/vcu_views.sdc
