@@ -62,30 +62,44 @@ pictures:
 
 # every level from a clean checkout to GDS, then the sign-off command at both levels and every own check;
 # it runs outside CI, and what fails is the next work
-# The checks run side by side once both levels are built, the top's sign-off run first since it takes longest.
-# Each leaves its log and a PASS or FAIL line in build/signoff_logs.
+# Once both levels are built, the top's sign-off run, which takes longest, goes beside the tile's and the own
+# checks, which run one after the other. Only the second line runs make again, so that no two makes check the
+# same build files at once. Each step leaves its log and a PASS or FAIL line in build/signoff_logs.
 SIGNOFF_CORES ?= 4
-SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 2
-SIGNOFF_STEPS := top-signoff tile-signoff scan-check reset-check floorplan-check vt-check flat-timing-check
+SIGNOFF_ARGS ?= --record
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_CHECKS := scan-check reset-check floorplan-check vt-check flat-timing-check
+SIGNOFF_STEPS := top-signoff tile-signoff $(SIGNOFF_CHECKS)
 
-.PHONY: signoff signoff-steps
+# $(1) is the step, $(2) its command
+define signoff_step
+	@echo "signoff step $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $(1) $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/$(1).status
+endef
+
+.PHONY: signoff signoff-top signoff-rest
 signoff:
 	$(MAKE) tile-final tile-abstract top-final
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_ARGS="--record $(SIGNOFF_ARGS)" signoff-steps || status=1; \
-	cat $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/summary.txt || status=1; \
-	grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/tile-signoff.log $(SIGNOFF_LOGS)/top-signoff.log >> $(SIGNOFF_LOGS)/summary.txt || status=1; \
-	cat $(SIGNOFF_LOGS)/summary.txt; exit $$status
+	$(MAKE) -j 2 signoff-top signoff-rest
+	@cat $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/summary.txt
+	@grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/tile-signoff.log $(SIGNOFF_LOGS)/top-signoff.log >> $(SIGNOFF_LOGS)/summary.txt
+	@cat $(SIGNOFF_LOGS)/summary.txt
+	@! grep -q "^FAIL" $(SIGNOFF_LOGS)/summary.txt
+	@test $$(grep -c "^SIGNOFF PASS" $(SIGNOFF_LOGS)/summary.txt) -eq 2
 
-signoff-steps: $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+signoff-top:
+	$(call signoff_step,top-signoff,signoff run signoff/vcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_top_full)
 
-$(SIGNOFF_LOGS)/%.status:
-	@echo "signoff step $*"
-	@start=$$(date +%s); \
-	if $(MAKE) $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	echo "$$result $* $$(( $$(date +%s) - start )) s" > $@; test $$result = PASS
+signoff-rest:
+	$(call signoff_step,tile-signoff,signoff run signoff/vcu_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_tile_full)
+	$(call signoff_step,scan-check,$(MAKE) scan-check)
+	$(call signoff_step,reset-check,$(MAKE) reset-check)
+	$(call signoff_step,floorplan-check,$(MAKE) floorplan-check)
+	$(call signoff_step,vt-check,$(MAKE) vt-check)
+	$(call signoff_step,flat-timing-check,$(MAKE) flat-timing-check)
 
 # threshold-voltage mix of each routed level
 .PHONY: vt-check
