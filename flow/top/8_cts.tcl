@@ -34,7 +34,10 @@ set_max_transition $clock_max_slew -clock_path [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # SRAM clock pins on the register tree
-# each SRAM takes the leaf net of the nearest ungated register, which sits in the channel it faces
+# Each SRAM is clocked at the depth of the leaf of the nearest ungated register, which sits in the channel it
+# faces, through a buffer of its own fed from the net that feeds that leaf. The SRAM's clock pin loads a net as
+# much as some fifty flops, and a leaf in a channel can reach registers 90 um away, which then saw slow edges.
+set index 0
 foreach pin $srams {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -50,16 +53,27 @@ foreach pin $srams {
     }
   }
   set leaf [[$best findITerm CLK] getNet]
-  $pin connect $leaf
-
-  # The SRAM's clock pin loads the leaf as much as some fifty flops, so the leaf's driver becomes the largest
-  # clock buffer.
-  foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal]} {
-      [$driver getInst] swapMaster [$db findMaster $clock_root_buffer]
+  set leaf_driver {}
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf_driver [$term getInst]
     }
   }
+  if {$leaf_driver eq ""} { error "leaf [$leaf getName] has no driver" }
+  set feed [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # placed on the clock pin, and moved to the nearest free site outside the SRAM's halo by legalization
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+detailed_placement
 
 # port budgets count from the mean arrival of the built tree
 set_propagated_clock [all_clocks]
