@@ -262,6 +262,193 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0
      - 3,210
      - Routed tile and its first sign-off
+   * - 23
+     - 0accfc1 (trials)
+     - vcu_tile
+     - routed: hold margin 8 ps, area recovery, both
+     - +9.4, +14.2, +8.4
+     - 0
+     - +9.2, +11.5, +9.4
+     -
+     - 0
+     - 3,211, 3,207, 3,209
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 24
+     - 0accfc1 (trial)
+     - vcu_tile
+     - routed: chain ends on ungated flops, 0.54 um pin-edge margin
+     - +10.5
+     - 0
+     - +11.4
+     -
+     - 0
+     - 3,223
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 25
+     - 0accfc1 (trial)
+     - vcu_tile
+     - routed: 0.54 um pin-edge margin, 61.9%; sign-off run (old lock, stale GDS)
+     - +17.8 sign-off
+     - 0
+     - +10.3 sign-off
+     -
+     - 0
+     - 3,205
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 26
+     - 0accfc1 (trial)
+     - vcu_tile
+     - scan outputs at 0.55 ns, SIGNOFF PASS
+     - +17.4 sign-off
+     - 0
+     - +11.7 sign-off
+     -
+     - 0
+     - 3,202
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 27
+     - 0accfc1 (trial)
+     - vcu
+     - T1: GDS on the tile of run 25
+     - -22.5 flow
+     -
+     - +7.8 flow
+     - 19
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 28
+     - 0accfc1 (trial)
+     - vcu
+     - T2: GDS on the tile of run 26, budgets from the extracted tree
+     - +7.4 flow, +10.9 flat
+     - 0
+     - +5.7 flow
+     - 16
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 29
+     - 0accfc1 (trial)
+     - vcu
+     - T3: delay cells for hold
+     - +3.2 flow
+     - 0
+     - +5.3 flow
+     - 3
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 30
+     - 0accfc1 (trial)
+     - vcu
+     - T4: hold padded to 6 ps before routing
+     - -3.1 flow
+     -
+     - +5.2 flow
+     - 1
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 31
+     - 0accfc1 (trial)
+     - vcu
+     - T5: only HB3 and HB4
+     -
+     -
+     -
+     - 12
+     -
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 32
+     - 0accfc1 (trial)
+     - vcu
+     - T6: M2 keeps a fifth back
+     - +5.0 flow, -1.2 flat
+     - 0
+     - +6.4 flow, +2.9 flat
+     - 1
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 33
+     - 0accfc1 (trial)
+     - vcu
+     - T7: SRAM halos of 1.5 um
+     - -18.2 flow
+     -
+     - +5.0 flow
+     - 8
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 34
+     - 0accfc1 (trial)
+     - vcu
+     - T8: scan output reserve
+     - -6.0 flow
+     -
+     - +5.7 flow
+     - 1
+     - 0 router
+     -
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 35
+     - 0accfc1 (trial)
+     - vcu_tile
+     - scan inputs at 0.05 ns minimum, SIGNOFF PASS
+     - +18.2 sign-off
+     - 0
+     - +11.2 sign-off
+     -
+     - 0
+     - 3,197
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 36
+     - 0accfc1 (trial)
+     - vcu
+     - T9 and T10: GDS on the tile of run 35, then the local relief
+     - +15.0, +14.3 flow; +6.8 flat
+     - 0
+     - +6.1, +7.2 flow; +7.2 flat
+     - 6, then 0
+     - 0 router
+     - 15,274
+     - Tile utilization and the scan ports, and a top without spine overflow
+   * - 37
+     - 22dbecb
+     - vcu_tile
+     - clean make signoff, full sign-off, SIGNOFF PASS
+     - +18.2 sign-off
+     - 0
+     - +11.2 sign-off
+     -
+     - 0
+     - 3,197
+     - Clean sign-off of both levels
+   * - 38
+     - 22dbecb
+     - vcu
+     - clean make signoff, full sign-off, SIGNOFF FAIL on clock-pin slew at TT (76.1 ps on 11 pins)
+     - +14.5 sign-off, +14.3 flow, +6.8 flat
+     - 0
+     - +10.8 at SS, +6.9 at FF
+     - 0
+     - 0
+     - 15,274
+     - Clean sign-off of both levels
+   * - 39
+     - 61eb769
+     - vcu
+     - SRAM clock buffers, flow from the clock tree on, full sign-off, SIGNOFF FAIL on levels alone (no tile run in its build)
+     - +7.5 sign-off, +11.0 flow, +9.5 flat
+     - 0
+     - +5.7 sign-off
+     - 0
+     - 0
+     - 15,689
+     - Clean sign-off of both levels
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
