@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "tt", "ff")
 REQUIRED = (
     "setup",
     "hold",

@@ -1,7 +1,7 @@
 # The fast view gets slow delays when both corners share a session, so each corner runs alone.
 set corner [string toupper $::env(FLAT_CORNER)]
-if {$corner ni {SS FF}} {
-  error "FLAT_CORNER must be SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  error "FLAT_CORNER must be SS, TT or FF, not $corner"
 }
 set scene [string tolower $corner]
 
