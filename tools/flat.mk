@@ -3,7 +3,7 @@ FLAT_TIMEOUT ?= 3600
 FLAT_THREADS ?= 4
 FLAT_INPUTS := build/vcu/layout/final.v build/vcu/layout/final.spef build/vcu_tile/final.v build/vcu_tile/final.spef \
 	/opt/signoff/sdc.tcl scripts/flat_timing.tcl scripts/clock_arrivals.tcl
-FLAT_SUMMARIES := $(foreach mode,func shift,$(foreach corner,ss ff,$(FLAT_BUILD)/$(mode)/$(corner)/summary.txt))
+FLAT_SUMMARIES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(FLAT_BUILD)/$(mode)/$(corner)/summary.txt))
 
 # flat timing of the whole hierarchy, one laypnr session a mode and corner (the stem is MODE/CORNER), its log and
 # wall time kept beside the reports
