@@ -449,6 +449,28 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0
      - 15,689
      - Clean sign-off of both levels
+   * - 40
+     - 1d6edf4
+     - vcu_tile
+     - clean make signoff of the whole block, full sign-off, SIGNOFF PASS
+     - +18.2 sign-off
+     - 0
+     - +11.2 sign-off
+     -
+     - 0
+     - 3,197
+     - Sign-off of both levels from one clean build
+   * - 41
+     - 1d6edf4
+     - vcu
+     - clean make signoff of the whole block, full sign-off, SIGNOFF PASS; every own check passes
+     - +7.5 sign-off, +11.0 flow, +9.5 flat (+73.3 flat at TT)
+     - 0
+     - +5.7 sign-off
+     - 0
+     - 0
+     - 15,703
+     - Sign-off of both levels from one clean build
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".

@@ -13,7 +13,7 @@ vcu,exceptions,10
 vcu,hold_slack_ns,0.005707
 vcu,max_delays_ns,20.418
 vcu,period_ns,0.709
-vcu,power_mw,100.636
+vcu,power_mw,174.056
 vcu,setup_slack_ns,0.007535
 vcu,synth_cells,61364
 vcu,timed_endpoints,91704
