@@ -1,39 +1,43 @@
 TILE_BUILD ?= build/vcu_tile
 TOP_BUILD ?= build/vcu
 HANDOFF ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF)_work
+
+# A file of the finished build enters the hand-off through a stamp of its content, rewritten only when the
+# content changes. The layout's rules are never asked for it, so a build that is not finished fails here
+# and is not rebuilt.
+handoff_input = $(patsubst /%,$(HANDOFF_WORK)/inputs/%.sum,$(abspath $(1)))
+
+$(HANDOFF_WORK)/inputs/%.sum: FORCE
+	@test -f /$* || { echo "hand-off input /$* is missing: make tile-final tile-abstract top-final first"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum /$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 HANDOFF_FILES :=
 
 # $(1) is the level, $(2) the file and $(3) its name in the hand-off
 define handoff_file
-$(HANDOFF)/$(1)/$(3): $(2)
+$(HANDOFF)/$(1)/$(3): $(call handoff_input,$(2))
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(2) $$@
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(3)
 endef
 
 # tile
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/final.gds,vcu_tile.gds))
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/abstract/vcu_tile.lef,vcu_tile.lef))
-$(foreach corner,ss tt ff,$(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/abstract/vcu_tile_$(corner).lib,vcu_tile_$(corner).lib)))
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/final.v,vcu_tile.v))
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/final.spef,vcu_tile.spef))
-$(eval $(call handoff_file,vcu_tile,constraints/vcu_tile_func.sdc,vcu_tile_func.sdc))
-$(eval $(call handoff_file,vcu_tile,constraints/vcu_tile_shift.sdc,vcu_tile_shift.sdc))
 
-# top
+# top, whose LEF is written with its views
 $(eval $(call handoff_file,vcu,$(TOP_BUILD)/layout/final.gds,vcu.gds))
-$(eval $(call handoff_file,vcu,$(TOP_BUILD)/abstract/vcu.lef,vcu.lef))
-$(foreach corner,ss tt ff,$(eval $(call handoff_file,vcu,$(TOP_BUILD)/abstract/vcu_$(corner).lib,vcu_$(corner).lib)))
 $(eval $(call handoff_file,vcu,$(TOP_BUILD)/layout/final.v,vcu.v))
 $(eval $(call handoff_file,vcu,$(TOP_BUILD)/layout/final.spef,vcu.spef))
-$(eval $(call handoff_file,vcu,constraints/vcu_func.sdc,vcu_func.sdc))
-$(eval $(call handoff_file,vcu,constraints/vcu_shift.sdc,vcu_shift.sdc))
 
-# checksums of every copied file
-$(HANDOFF)/manifest.sha256: $(HANDOFF_FILES)
-	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > manifest.sha256.new
-	mv $@.new $@
+# The views, the constraints, their timing check and the manifests come from the tools' rules. Without
+# them there is no rule for the manifests, and the hand-off stops.
+.PHONY: handoff FORCE
+handoff: $(HANDOFF)/manifest.txt $(HANDOFF)/manifest.sha256
 
-.PHONY: handoff
-handoff: $(HANDOFF)/manifest.sha256
+FORCE:

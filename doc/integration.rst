@@ -1,0 +1,406 @@
+ogeechee-vcu integration notes
+==============================
+
+``vcu`` is a hard block for the ASAP7 platform that culls displaced-micromesh triangles against
+rays at 1.41 GHz (``clk`` at 709 ps). It holds eight copies of the hardened cull tile
+``vcu_tile``, eight 256x128 SRAMs (``fakeram_256x128``) in an east-west spine, and the spine
+logic. The chip places one block per SM, 96 in all, each as handed over. Its function, ports and
+registers are given in the ogeechee-vcu specification and the interface specification.
+
+The layout handed over is that of commit 1d6edf4. One clean ``make signoff`` of that commit
+signed off both levels from the same build, as run 40 (``vcu_tile``) and run 41 (``vcu``). Every
+figure below names the run that produced it, numbered as in the table of runs.
+
+Outline and placement
+---------------------
+
+.. table:: Outline (run 41, tile from run 40)
+
+   ================  ===================================================================
+   item              value
+   ================  ===================================================================
+   outline           442.8 x 221.4 um, 98,036 um\ :sup:`2`, origin at the lower left
+   LEF class         ``CLASS BLOCK``, no ``SYMMETRY`` statement
+   tiles             101.952 x 52.380 um, ``u_tile_0`` to ``u_tile_3`` along the north edge
+                     (MX), ``u_tile_4`` to ``u_tile_7`` along the south edge (R0), 11.664 um
+                     apart
+   spine             y 52.38 to 169.02 um, SRAMs at y 74.352 to 158.352 um
+   ================  ===================================================================
+
+The block may be placed in R0, MX, MY or R180. The 90-degree orientations are not allowed,
+because they would turn the M4 and M7 pins and the M8 and M9 straps across the preferred
+directions of their layers. ``clk`` stays on the spine's centre line (y 110.7 um) in every
+allowed orientation.
+
+.. table:: Allowed orientations
+
+   ===========  ============  ====================  ====================================
+   orientation  ``tex_in``    ``tex`` bit 0         west interfaces and ``clk``
+   ===========  ============  ====================  ====================================
+   R0           north edge    westmost              west edge
+   MX           south edge    westmost              west edge
+   MY           north edge    eastmost              east edge
+   R180         south edge    eastmost              east edge
+   ===========  ============  ====================  ====================================
+
+The LEF obstructs M1 to M9 over the whole outline, so the chip routes nothing across the block.
+Block metal reaches the outline on M1, M2, M4, M6, M7, M8 and M9 (rail and strap ends and the
+signal pins), so the spacing rules of the chip to a macro apply at each edge. No halo is part of
+the hand-off.
+
+.. table:: Layers of the block (runs 41 and 40, routing and floorplan checks)
+
+   ======  ==========  ==================================================================
+   layer   preferred   use
+   ======  ==========  ==================================================================
+   M1      vertical    supply rails of the cell rows
+   M2      horizontal  supply rails, signals
+   M3      vertical    signals
+   M4      horizontal  signals, west and east pins
+   M5      vertical    signals, supply straps
+   M6      horizontal  signals, supply straps, supply pins of the tiles
+   M7      vertical    signals of the top (the texture bus among them), supply straps, north
+                       and south pins
+   M8      horizontal  VDD and VSS straps only
+   M9      vertical    VDD and VSS straps only, supply pins of the block
+   ======  ==========  ==================================================================
+
+Signals of the top use M2 to M7 and those of the tiles M2 to M6. No signal wire lies on M1, M8
+or M9.
+
+Pins
+----
+
+Each signal pin lies on its edge of the outline. The west and east pins lie within the spine
+(y 52.38 to 169.02 um) with the buses interleaved, so the LEF is the reference for each bit. M4
+pins are 0.084 x 0.024 um and M7 pins 0.032 x 0.070 um. The ranges are pin centres in R0.
+
+.. table:: Pin map (DEF of run 41)
+
+   =====  =====  ============================================  ====  ===========================
+   edge   layer  ports                                         pins  position, um
+   =====  =====  ============================================  ====  ===========================
+   west   M4     ``clk``                                       1     y 110.700
+   west   M4     ``apb_clk``                                   1     y 99.852
+   west   M4     ``rst_n``                                     1     y 101.292
+   west   M4     ``vtx_wr_valid``, ``vtx_wr_ready``,           258   y 58.668 to 161.292
+                 ``vtx_wr_data``
+   west   M4     ``ray_valid``, ``ray_ready``, ``ray_data``    130   y 88.716 to 158.700
+   west   M4     ``apb_rst_n`` and the APB bus                 82    y 92.844 to 162.732
+   west   M4     ``scan_en``, ``scan_in``, ``scan_out``        145   y 52.524 to 168.876
+   east   M4     ``srv_rd_valid``, ``srv_rd_ready``,           259   y 73.164 to 114.540
+                 ``srv_rd_data``, ``srv_rd_last``
+   north  M7     ``tex_in``                                    544   x 3.984 to 163.408 and
+                                                                     279.376 to 438.800
+   south  M7     ``tex_out``                                   544   the x of ``tex_in``
+   =====  =====  ============================================  ====  ===========================
+
+``tex_in[i]`` and ``tex_out[i]`` lie at the same x, with bit 0 westmost and x rising with the
+bit. Bits 0 to 271 span x 3.984 to 163.408 um and bits 272 to 543 span x 279.376 to 438.800 um,
+which leaves the middle quarter of the width free of the bus. The pins sit on M7 tracks clear of
+the M7 supply straps.
+
+Power
+-----
+
+The tiles have rails on M1 and M2 and straps on M5 and M6. The top has the same in the spine, an
+M7 mesh that reaches the M6 straps of the tiles, and an M8 and M9 mesh over the whole outline.
+Its supply pins are the M9 straps, which run the full height of the block. The LEF also lists
+the ends of the M1, M2, M6 and M8 supply wires at the outline as pins of VDD and VSS. They need
+no connection of their own.
+
+.. table:: Supply straps in R0 (DEF of run 41)
+
+   =====  ==========  =======  ===============  ==============================================
+   layer  direction   width    pitch, one rail  positions of the left or lower edge
+   =====  ==========  =======  ===============  ==============================================
+   M9     vertical    1.6 um   21.6 um          VDD x 12.0 + 21.6 k (20 straps), VSS
+                                                x 1.2 + 21.6 k (21 straps), full height
+   M8     horizontal  1.6 um   21.6 um          VDD y 12.0 + 21.6 k (10 straps), VSS
+                                                y 1.2 + 21.6 k (11 straps)
+   =====  ==========  =======  ===============  ==============================================
+
+The straps are not symmetric about the block's centre. In MY and R180 the M9 straps of VDD lie
+at x 18.8 + 21.6 k and those of VSS at x 8.0 + 21.6 k.
+
+The power below is at TT (0.70 V, 25 C) with the activity of the sustained workload of the top
+testbench (``vcu_tb +test=workload``, 4,980 ns at the sign-off periods), without glitches. The
+timing views of the tile carry no power, so run 41 counts each tile with the power of the tile's
+own sign-off.
+
+.. table:: Power at TT
+
+   ============================  ==========  ==================================================
+   part                          power       source
+   ============================  ==========  ==================================================
+   top cells (spine logic,       53.1 mW     run 41
+   clock tree, buffers)
+   eight SRAMs                   47.5 mW     run 41, 31.5 mW from the view of the SRAM and the
+                                             2.0 mW a SRAM that the sign-off configuration adds
+   eight tiles                   73.4 mW     run 41, 9.18 mW a tile from run 40 on the run
+                                             ``+test=edges`` of the tile testbench
+   one block                     174.1 mW    run 41
+   96 blocks                     16.7 W
+   ============================  ==========  ==================================================
+
+Run 41 reports the SRAMs and the tiles together as 120.9 mW of macro power.
+
+Static IR drop is limited to 3% a rail for the block, of which the top takes 2.5% and the tile
+0.5%. Sign-off fed each rail over every M9 strap along its whole length (60 pin shapes of VDD,
+63 of VSS), so the figures give the drop within the block from its supply pins. The drop of the
+chip grid to those straps adds to them, including the drop along the straps between bumps. The
+interface specification takes the supply as entering at bump sites 50 um apart in x and y for
+each rail, under 16 um pads.
+
+.. table:: Static IR drop, worst point
+
+   ======  ==============================  ===================
+   rail    top, run 41 (tiles counted)     tile, run 40
+   ======  ==============================  ===================
+   VDD     1.37% (9.61 mV)                 0.44% (3.04 mV)
+   VSS     1.23% (8.63 mV)                 0.42% (2.93 mV)
+   ======  ==============================  ===================
+
+The worst VDD point of the top lies at ``u_tile_3``, where the drop inside the tile adds to that
+of the top. The worst VSS point lies in the spine, at the clock buffer ``clkbuf_leaf_63_clk``.
+
+Clocks
+------
+
+``clk`` and ``apb_clk`` are asynchronous in ``func`` mode. Their only crossing is the APB
+request and acknowledge handshake, which is synchronized inside the block and bounded in the
+constraints by one period of the receiving clock. In ``shift`` mode both clock ports run at
+100 MHz (10 ns). Four scan chains pass from the ``apb_clk`` tree to the ``clk`` tree, and the
+shift constraints give both clocks one waveform and time the paths between them, so both ports
+must be driven from one test clock.
+
+.. list-table:: Clock arrival at the register clock pins of the top, ps (run 41)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min, mean, max
+     - ``clk`` max less min
+     - ``clk`` port registers, largest offset
+     - ``apb_clk`` min, mean, max
+     - ``apb_clk`` port registers, largest offset
+   * - SS
+     - 377.2, 408.6, 435.9
+     - 58.7
+     - 29.8
+     - 117.3, 120.6, 123.9
+     - 3.2
+   * - TT
+     - 274.6, 302.7, 325.4
+     - 50.8
+     - 26.6
+     - 82.6, 88.2, 91.4
+     - 3.2
+   * - FF
+     - 216.8, 242.4, 266.5
+     - 49.7
+     - 24.1
+     - 63.6, 69.7, 72.8
+     - 3.1
+
+The table covers 20,416 register clock pins of the top on ``clk`` and 60 on ``apb_clk``. The
+offset is the largest distance of a port register (2,512 on ``clk``, 56 on ``apb_clk``) from the
+mean arrival, against a limit of 5% of the period (35.45 ps and 250 ps). The tiles' registers
+are reached through the clock trees of the tiles. The flat timing check of the same build, on
+the flow's timer, counts them too.
+
+.. table:: Flat clock arrival on ``clk`` over all 47,480 registers, ps
+
+   ======  ====================  ============  ======================================
+   corner  min, mean, max        max less min  top port registers, largest offset
+   ======  ====================  ============  ======================================
+   SS      377.0, 403.8, 435.4   58.4          29.4
+   TT      273.9, 298.5, 321.9   48.0          23.3
+   FF      215.5, 238.2, 261.7   46.2          21.3
+   ======  ====================  ============  ======================================
+
+Here the offset is taken from the mean of all registers, the tiles' included. ``shift`` mode
+reads the same arrivals. Flat timing ran again on the same build after the clean run, with
+commit 2ba0f9e, which adds the TT corner. SS and FF read as in the clean run.
+
+The port budgets count from the reference register of the top (see Port timing), whose latency
+equals the mean arrival of the top's registers to 0.1 ps. The registers of the chip that talk to the
+block must therefore be clocked with that lead on the block's ``clk`` pin, or the difference
+comes out of the budget.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are synchronous to ``clk`` and ``apb_clk`` and active low. A reset
+starts when its port is sampled low at one rising edge, so the minimum pulse is one cycle of its
+clock with the budget of the port met at that edge. Each clock must run while its reset is
+asserted and through the release. The testbench applies ``rst_n`` for one and two cycles and
+``apb_rst_n`` for one.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - outcome
+   * - ``rst_n``
+     - An internal core reset of at least 16 ``clk`` cycles, and at least as long as ``rst_n`` is
+       low, empties the buffers, queues, survivor lists and credits. ``vtx_wr_ready``,
+       ``ray_ready`` and ``srv_rd_valid`` fall at most 5 cycles after the first low sample and
+       rise again at most 20 cycles after the last one, unless flow control holds them low.
+       ``ENABLE`` returns to 0xFF and ``ERROR`` and the counters to 0. An APB access whose
+       register access falls in the reset ends with ``apb_pslverr`` high, read data 0 and no
+       effect.
+   * - ``apb_rst_n``
+     - Both ends of the APB handshake are reset and nothing else. ``apb_pready`` stays low and
+       accesses are ignored while it is asserted, and the registers and the core ports carry
+       on. A write under way takes effect once or not at all. The core end leaves its reset at
+       least four ``clk`` cycles after the synchronized release, and an access in the first
+       ``apb_clk`` cycle after the release completes with extra wait states.
+
+The texture pass-through has no reset and runs through either. After a core reset the decoder
+and the ray setup unit must restart at the same block, so that the first block after the reset
+pairs with the first ray set after it. All eight ray records of block k must arrive before any
+record of block k+1. The APB master is taken to be reset with ``apb_rst_n``.
+
+Scan
+----
+
+The block has 72 scan chains, each from ``scan_in[c]`` to ``scan_out[c]`` on the west edge.
+Chains 0 to 7 are the top's and chains 8 + 8t to 15 + 8t are those of ``u_tile_t``. Every scan
+flop has only a QN output, so a chain of odd length returns its data inverted.
+
+.. table:: Scan chains (layout of run 41, scan shift check)
+
+   =======================  =====  ==============  ==============================  ========
+   chains                   flops  lockup latches  clock trees                     output
+   =======================  =====  ==============  ==============================  ========
+   0 to 2, 7                2,559  none            ``clk``                         inverted
+   3 to 6                   2,559  one each        ``apb_clk``, then ``clk``       inverted
+   8 + 8t and 12 + 8t       422    none            ``clk``                         true
+   other tile chains        423    none            ``clk``                         inverted
+   =======================  =====  ==============  ==============================  ========
+
+The lockup latches (``scan_lockup_3_15``, ``scan_lockup_4_21``, ``scan_lockup_5_17`` and
+``scan_lockup_6_3``) are clocked by ``apb_clk`` and sit where chains 3 to 6 pass from the
+``apb_clk`` tree to the ``clk`` tree. ``scan_en`` is held high for the whole shift, which
+selects every scan input and opens every clock gate, and is held low in ``func`` mode. A load of
+the longest chain takes 2,559 shift cycles at 10 ns. Sign-off of run 41 found +4.87 ns of setup
+at SS and +5.7 ps of hold at FF in ``shift`` mode. The views hold ``scan_en`` constant in each
+mode and time none of its transitions. The layout was repaired with ``scan_en`` timed as a
+``func`` input (284 ps at 709 ps), which sign-off does not check.
+
+Port timing
+-----------
+
+Each budget is the delay allowed outside the block, counted from the clock edge at the register
+of the top nearest the mean arrival. Every minimum is 0. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output carries 10 fF.
+
+.. table:: Port budgets
+
+   ==============  ==========================================  ===========  ========  ========
+   interface       ports                                       clock        input     output
+   ==============  ==========================================  ===========  ========  ========
+   vertex write    ``vtx_wr_valid``, ``vtx_wr_data``,          ``clk``      284 ps    284 ps
+                   ``vtx_wr_ready``
+   ray records     ``ray_valid``, ``ray_data``, ``ray_ready``  ``clk``      284 ps    284 ps
+   core reset      ``rst_n``                                   ``clk``      284 ps
+   APB             ``apb_rst_n`` and the APB bus               ``apb_clk``  2.0 ns    2.0 ns
+   survivor read   ``srv_rd_ready``, ``srv_rd_valid``,         ``clk``      320 ps    320 ps
+                   ``srv_rd_data``, ``srv_rd_last``
+   texture         ``tex_in``, ``tex_out``                     ``clk``      355 ps    355 ps
+   scan            ``scan_en``, ``scan_in``, ``scan_out``      ``clk``      284 ps    320 ps
+   ``shift`` mode  every port                                  both, 10 ns  2.0 ns    2.0 ns
+   ==============  ==========================================  ===========  ========  ========
+
+The constraints pick the reference register at each corner and for each clock. It is the register
+whose clock pin lies nearest the mean arrival of the level's own registers, so it can differ from
+one corner to the next. The table gives its latency, midway between its early and late arrival,
+which is the same in ``func`` and ``shift`` mode. The constraints of the hand-off set give every
+port delay against the clock port instead. An input delay is the budget plus the latency of the
+reference register and an output delay is the budget less it, with the late arrival for a maximum
+and the early arrival for a minimum.
+
+.. table:: Reference register latency, ps (run 41, tile from run 40)
+
+   ======  ================  ====================  =====================
+   corner  ``vcu``, ``clk``  ``vcu``, ``apb_clk``  ``vcu_tile``, ``clk``
+   ======  ================  ====================  =====================
+   SS      408.6             120.6                 173.9
+   TT      302.7             88.2                  126.8
+   FF      242.4             69.7                  99.7
+   ======  ================  ====================  =====================
+
+At sign-off of run 41 the worst setup path of the block starts at a port, from ``scan_in[38]``
+into ``u_tile_3``, with +7.5 ps at SS. The worst output has +50.2 ps of setup at SS
+(``scan_out[69]``) and +51.5 ps of hold at FF (``tex_out[263]``).
+
+Hand-off set
+------------
+
+``make handoff`` builds the set in ``build/handoff`` from a finished build, with both levels
+routed and the tile's views written, and fails when an input is missing. Each level gets its
+layout, abstract, netlist and parasitics once, and a Liberty view and constraints for each mode
+at each corner, 16 files a level. Before it writes the manifests, ``make handoff`` times each
+level in each mode and corner from the set's netlist with its parasitics and from its Liberty
+view, both under the set's constraints. The worst port slacks of the netlist must come within
+1 ps of those under the project's own constraints on the routed layout.
+
+``make handoff-check`` reads the set alone, each step in a fresh session, as an integrator
+would. It checks that every file is present and matches its checksum, that the LEF, every
+Liberty file and the netlist agree on every pin, that the block places in R0, MX, MY and R180
+with its supply pins on M9 (M6 for the tile), and that every port meets the budgets above
+against the Liberty and constraints of each mode and corner.
+
+.. table:: Files of each level, in ``build/handoff/vcu`` and ``build/handoff/vcu_tile``
+
+   ===============================  ==============================================================
+   file                             contents
+   ===============================  ==============================================================
+   ``LEVEL.gds``                    layout (the top's with the tiles and cells merged in)
+   ``LEVEL.lef``                    abstract
+   ``LEVEL.v``                      routed netlist
+   ``LEVEL.spef``                   parasitics of the routed layout, one set for every corner,
+                                    since the kit has one set of RC rules
+   ``LEVEL_func_CORNER.lib``        timing view in ``func`` mode with ``scan_en`` low
+   ``LEVEL_shift_CORNER.lib``       timing view in ``shift`` mode, both clocks at 10 ns with
+                                    ``scan_en`` high
+   ``LEVEL_MODE_CORNER.sdc``        constraints of one mode and corner that source no other file,
+                                    with every port delay resolved against the clock port and
+                                    the APB crossing exceptions with their reasons
+   ===============================  ==============================================================
+
+``build/handoff/manifest.txt`` gives the sha256 of every file, the commit and whether the tree
+was clean, the sign-off verdicts and runs found in the build, the verdict of the timing check
+and the tool versions.
+``manifest.sha256`` holds the checksums alone. The files of the tile let the chip time the block
+flat with both netlists.
+
+.. table:: Corners
+
+   ======  =======  ===========
+   corner  supply   temperature
+   ======  =======  ===========
+   ss      0.63 V   100 C
+   tt      0.70 V   25 C
+   ff      0.77 V   0 C
+   ======  =======  ===========
+
+Caveats
+-------
+
+* The kit has only a typical view of the SRAM, so it gets twice the derate of the cells (10%
+  against 5%) at every corner. Paths through the SRAMs, their power and the IR drop are
+  estimates.
+* The GDS holds the SRAMs as empty ``fakeram_256x128`` cells, because the kit has an abstract
+  only.
+* The power of each tile comes from the tile testbench (``+test=edges``, run 40) rather than the
+  workload of the top.
+* The IR drop was computed with every M9 strap held at the supply along its length, not with the
+  bump sites of the interface specification.
+* The DRC deck of run 41 ran on 207 of the 1,035 windows of the die. The kit has no LVS deck and
+  no antenna rules, so LVS traced the metal to the pins of the cells without extracting devices,
+  and antennas were not checked.
+* The constraints in ``constraints/`` source the sign-off command's helper
+  ``/opt/signoff/sdc.tcl`` for the mean clock arrival. The constraints of the hand-off set do
+  not.

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set corner [string toupper $::env(HANDOFF_CORNER)]
+set mode $::env(SIGNOFF_MODE)
+if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+  error "no hand-off view for mode $mode at corner $corner"
+}
+set view vcu_tile_${mode}_[string tolower $corner]
+
+read_libraries [list $corner]
+read_db [file join $build_dir 12_finish.odb]
+read_spef [file join $build_dir final.spef]
+set ::clock_tree_built 1
+
+# The views are written without the input driver, which the model would count into every arc, so the
+# command is set aside while the mode's constraints are read.
+rename set_driving_cell driving_cell_aside
+proc set_driving_cell {args} {}
+read_sdc constraints/vcu_tile_$mode.sdc
+rename set_driving_cell {}
+rename driving_cell_aside set_driving_cell
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name $view -cell_name vcu_tile [file join $::env(HANDOFF_DIR) $view.lib]
