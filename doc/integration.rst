@@ -404,3 +404,9 @@ Caveats
 * The constraints in ``constraints/`` source the sign-off command's helper
   ``/opt/signoff/sdc.tcl`` for the mean clock arrival. The constraints of the hand-off set do
   not.
+* The top's Liberty views cannot carry the bound of ``apb_rst_n`` into ``clk``, which ignores
+  clock latency, so they give that input 360 ps (SS) to 220 ps (FF) more setup slack than the
+  netlist (release build, ``make handoff`` timing report).
+* The SPEF of the set is the flow's extraction, from which the views were written. The sign-off
+  command extracts its own, on which the top's worst port path (``scan_in[38]`` into
+  ``u_tile_3``) reads +7.5 ps (run 41) against +12.1 ps on the flow's.
