@@ -471,6 +471,17 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0
      - 15,703
      - Sign-off of both levels from one clean build
+   * - 42
+     - 67e5e0f
+     - both
+     - release build: make handoff and make handoff-check on the build of runs 40 and 41, flat timing at TT; all pass
+     - +12.0 at the top's ports (hand-off netlist and SDC), +73.3 flat at TT
+     - 0
+     - +15.2 at the top's ports (FF)
+     -
+     -
+     -
+     - Release 1.0
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
