@@ -96,3 +96,15 @@ max = 22
 [[goal]]
 figure = "die_area_um2"
 max = 99000
+
+# power and area recovery, release 1.1. At release 1.0 the block read 174.1 mW at TT on the top testbench's
+# workload, tiles and SRAMs included (53.1 mW in the top's own cells, 25.1 mW of it in repeaters, the clock
+# tree, hold delay cells and port buffers), and the top's own cells took 15,703.5 um2 (3,604 um2 of it in
+# repeaters and hold delay cells)
+[[goal]]
+figure = "power_mw"
+max = 165                         # the block, tiles and SRAMs included
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14500                       # the top's own cells
