@@ -337,7 +337,7 @@ The top's side of the path holds the column register's clock-to-Q (about 90 ps f
    other outputs    0.40 ns     0
    ===============  ==========  =====
 
-The scan ports are the exception. The scan outputs leave the chain-end flop next to the pin, and the top takes them on to its west edge, about 340 um from the eastern tiles, within the top's own output budget of 320 ps. With the tile's arc of about 150 ps after the mean clock arrival, the top missed on these paths at every stage of its flow, so the tile keeps them to 0.55 ns, about 140 ps. The scan inputs come the same way, and with a minimum of 0 the tile padded the hold of each chain's first flop with about 100 ps at SS, which the eastern tiles' 100 ps and more of top wire made needless. Their minimum is 0.05 ns, which covers that hold, and the top pads the scan inputs of the western tiles itself, in both modes. The minimum of 0 makes the tile hold-clean by itself on every other port. At the top the real minimum is at least the column register's clock-to-Q, which covers the skew left between the two sides. In ``shift`` mode every tile port has 2.0 ns against the 10 ns shift clock, as the top's ports do. ``scan_en`` reaches the scan enables and the clock gates' test enables through a buffer tree and is timed in ``shift`` mode only.
+The scan ports are the exception. The scan outputs leave the chain-end flop next to the pin, and the top takes them on to its west edge, about 340 um from the eastern tiles, within the top's own output budget of 320 ps. With the tile's arc of about 150 ps after the mean clock arrival, the top missed on these paths at every stage of its flow, so the tile keeps them to 0.55 ns, about 140 ps. The scan inputs come the same way, and with a minimum of 0 the tile padded the hold of each chain's first flop with about 100 ps at SS, which the eastern tiles' 100 ps and more of top wire made needless. Their minimum is 0.05 ns, which covers that hold, and the top pads the scan inputs of the western tiles itself, in both modes. The minimum of 0 makes the tile hold-clean by itself on every other port. At the top the real minimum is at least the column register's clock-to-Q, which covers the skew left between the two sides. In ``shift`` mode every tile port has 2.0 ns against the 10 ns shift clock, as the top's ports do. ``scan_en`` reaches the scan enables and the clock gates' test enables through a buffer tree, and is held in both modes, so no path from it is timed.
 
 Power
 -----
@@ -356,7 +356,53 @@ Scan and clock gating
 
 Every flop is a scan flop. Each tile has eight chains and the top has eight, each level balanced within 10%, stitched by location after the first global placement. Chains 0 to 7 are the top's and chains 8 + 8t to 15 + 8t are those of ``u_tile_t``. A top chain that changes clock tree does so through a lockup latch, and no chain ends on the first stage of a synchronizer.
 
-Clock gates (``vcu_clock_gate``) gate the lane, cull and compaction registers of an idle tile, the merge queues and the feeder. Their test enable is ``scan_en``, so every gate is open in ``shift`` mode.
+Once the top's clock tree is built, each top chain is reordered within the part that runs on ``clk``: the flops of one leaf net follow each other, and the leaves follow the order in which the chain first met them. A scan hop then launches and captures on one leaf wherever it can, so it needs no hold padding. The scan flops keep an unconditional check on their scan input, so every scan hop is still timed against ``clk`` in ``func`` mode, where ``scan_en`` is 0.
+
+``scan_en`` is held in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from it is timed. At the top its tree is built for slew and load alone: a root buffer at the port, one branch buffer for each eighth of the spine's width, and a leaf buffer for each group of at most 48 enables within a 30 um bin. The slowest edge at an enable pin is held under 200 ps at SS.
+
+Clock gates (``vcu_clock_gate``) are placed on every register group that has a load condition or carries data qualified by a valid, with one gate per group. A data group loads only with its valid and otherwise holds, so it keeps its last valid value, or is unknown until the first one, and no consumer reads it while the valid is low. This covers the lane, cull and compaction registers of an idle tile, the tile's input registers, the merge queues, the feeder, the vertex buffer's block indices, the column registers' beat and survivor data, the merge network's input and row registers, the survivor lists' SRAM pin registers and the APB registers. Each ray half and each survivor record of a column register has its own gate, driven by the valid of its own tile or record. The tile's block index and ray fields load only with a valid first beat, because no other beat reads them. The gates of the tile enables and of the survivor counters are open while the core reset is low, and a counter is clocked only in a cycle in which it adds a nonzero count. The valids, credits and resets themselves take every edge, as do the groups in the table below. Every gate's test enable is ``scan_en``, so every gate is open in ``shift`` mode.
+
+.. table:: Registers on the ungated clock
+
+   ===================================  =====  =====  ===================================================================
+   group                                level  flops  reason
+   ===================================  =====  =====  ===================================================================
+   pass-through stages                  top    1,088  ``u_north`` and ``u_south`` have no valid, and ``tex_out`` is a port
+                                                      that is observed in every cycle
+   column valid and reset stages        top    56     ``wire_beat_valid``, ``beat_valid_out`` and ``srv_valid_out``
+                                                      qualify the gated data, and ``wire_reset_n`` and ``reset_n_out``
+                                                      must run while the core reset is low
+   column credit stages                 top    48     ``srv_credit_out``, ``wire_tile_credit`` and ``tile_credit_out``
+                                                      carry one-cycle pulses whose return to zero must pass as well
+   core reset                           top    14     ``vcu_reset`` stretches and delays the reset, so it runs while
+                                                      every other enable is still unknown
+   synchronizers                        top    6      the three ``vcu_sync`` sample every edge
+   APB handshake                        top    8      ``request``, ``apb_pready``, ``apb_pslverr``, ``decoded``,
+                                                      ``acknowledge`` and the core end's reset stretch qualify the request
+                                                      and response registers
+   error flags and record counts        top    40     ``error_flags``, ``record_count_q`` and ``record_total`` load
+                                                      pulses that can come in any cycle, and a count of zero must pass
+   feed control state                   top    361    valids, credits, counts, pointers and slot flags of the feeder,
+                                                      vertex buffer, write queue and ray distributor, with a synchronous
+                                                      reset, which qualify the gated groups
+   merge selection state                top    469    ``available``, ``write_end``, ``write_position``,
+                                                      ``bank_source``, ``owner_q``, ``take_q``, ``priority_order``, the
+                                                      empty flags and the valids change in nearly every cycle of traffic
+   merge window selects                 top    88     ``rotate_q`` and ``oldest_half_q`` are recomputed from the read
+                                                      pointers in every cycle and have no valid of their own, as
+                                                      ``owner_q`` qualifies the window a cycle later
+   vertex buffer head block             top    28     ``head_block_q`` follows the head slot's lookup in every cycle, and
+                                                      the feeder samples it at a block start that no earlier valid
+                                                      announces
+   survivor list control                top    50     list counts, ``sram_ce``, ``sram_we``, the read valids and the
+                                                      prefetch pointers have a synchronous reset, and ``read_list_1``
+                                                      and ``read_list_2`` are one flop a stage, where a gate saves
+                                                      nothing
+   tile control                         tile   49     ``reset_n``, ``in_valid``, ``in_credit``, ``s1_valid``,
+                                                      ``s2_valid``, ``bc_credit``, the beat and slot counters, the
+                                                      outcode buffer's slot flags, the mask queue's pointers and the
+                                                      compaction's valids, counts and credit qualify the gated groups
+   ===================================  =====  =====  ===================================================================
 
 Timing
 ------

@@ -99,6 +99,7 @@ module vcu import vcu_pkg::*; (
   vcu_apb u_apb (
     .apb_clk          (apb_clk),
     .apb_rst_n        (apb_rst_n),
+    .scan_en          (scan_en),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -149,6 +150,7 @@ module vcu import vcu_pkg::*; (
 
     vcu_column u_column (
       .clk             (clk),
+      .scan_en         (scan_en),
       .reset_n_in      (tile_reset_n),
       .beat_valid_in   ({beat_valid[SOUTH], beat_valid[NORTH]}),
       .beat_first_in   (beat_first),

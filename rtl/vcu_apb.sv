@@ -1,6 +1,7 @@
 module vcu_apb import vcu_pkg::*; (
   input  logic               apb_clk,
   input  logic               apb_rst_n,
+  input  logic               scan_en,
   input  logic               apb_psel,
   input  logic               apb_penable,
   input  logic               apb_pwrite,
@@ -31,6 +32,7 @@ module vcu_apb import vcu_pkg::*; (
   vcu_apb_port u_port (
     .apb_clk         (apb_clk),
     .apb_rst_n       (apb_rst_n),
+    .scan_en         (scan_en),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -52,6 +54,7 @@ module vcu_apb import vcu_pkg::*; (
     .clk              (clk),
     .core_reset_n     (core_reset_n),
     .apb_rst_n        (apb_rst_n),
+    .scan_en          (scan_en),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),

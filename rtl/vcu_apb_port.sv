@@ -1,6 +1,7 @@
 module vcu_apb_port (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -25,6 +26,8 @@ module vcu_apb_port (
 
   logic acknowledge_sync;
   logic request_start;
+  logic request_clk;
+  logic response_clk;
 
   // The synchronizer leaves reset high, so that a new request waits until the core end is seen to
   // have dropped the acknowledge of a request cut short by the APB reset.
@@ -61,19 +64,29 @@ module vcu_apb_port (
   // not even one cut short by the APB reset.
   assign request_start = apb_rst_n && !request && !apb_pready && apb_psel && apb_penable && !acknowledge_sync;
 
-  always_ff @(posedge apb_clk) begin
-    if (request_start) begin
-      request_write <= apb_pwrite;
-      request_address <= apb_paddr[11:2];
-      request_data <= apb_pwdata[7:0];
-    end
+  vcu_clock_gate u_request_gate (
+    .clk         (apb_clk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= apb_pwrite;
+    request_address <= apb_paddr[11:2];
+    request_data <= apb_pwdata[7:0];
   end
 
   // held by the core end while the acknowledge is high
-  always_ff @(posedge apb_clk) begin
-    if (request && acknowledge_sync) begin
-      apb_prdata <= response_data;
-    end
+  vcu_clock_gate u_response_gate (
+    .clk         (apb_clk),
+    .enable      (request && acknowledge_sync),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    apb_prdata <= response_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@ module vcu_apb_regs import vcu_pkg::*; (
   input  logic                clk,
   input  logic                core_reset_n,
   input  logic                apb_rst_n,
+  input  logic                scan_en,
 
   // handshake with the APB end
   input  logic                request,
@@ -49,6 +50,10 @@ module vcu_apb_regs import vcu_pkg::*; (
   logic [3:0]  record_total;
   logic [31:0] count_all;
   logic [31:0] count_tile [TILES];
+  logic        response_clk;
+  logic        select_clk;
+  logic        enable_clk;
+  logic        count_all_clk;
 
   // APB reset into clk
   vcu_sync #(
@@ -109,23 +114,33 @@ module vcu_apb_regs import vcu_pkg::*; (
   end
 
   // An access in a core reset answers with an error and has no effect.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      response_error <= !core_reset_n;
-      response_data <= core_reset_n ? read_value : '0;
-    end
+  vcu_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_error <= !core_reset_n;
+    response_data <= core_reset_n ? read_value : '0;
   end
 
   // address decode
   // The address crosses from apb_clk held stable, so it is sampled only under the synchronized request.
-  always_ff @(posedge clk) begin
-    if (decode) begin
-      select_enable <= request_address == ADDRESS_ENABLE;
-      select_error <= request_address == ADDRESS_ERROR;
-      select_count_all <= request_address == ADDRESS_COUNT_ALL;
-      for (int t = 0; t < TILES; t++) begin
-        select_count_tile[t] <= request_address == ADDRESS_COUNT_TILE + 10'(t);
-      end
+  vcu_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (decode),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_enable <= request_address == ADDRESS_ENABLE;
+    select_error <= request_address == ADDRESS_ERROR;
+    select_count_all <= request_address == ADDRESS_COUNT_ALL;
+    for (int t = 0; t < TILES; t++) begin
+      select_count_tile[t] <= request_address == ADDRESS_COUNT_TILE + 10'(t);
     end
   end
 
@@ -143,10 +158,18 @@ module vcu_apb_regs import vcu_pkg::*; (
   assign write_enable = access && core_reset_n && request_write && select_enable;
   assign write_error = access && core_reset_n && request_write && select_error;
 
-  always_ff @(posedge clk) begin
+  // the gates of the reset registers stay open while the core reset is low
+  vcu_clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (write_enable || !core_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
     if (!core_reset_n) begin
       tile_enable <= '1;
-    end else if (write_enable) begin
+    end else begin
       tile_enable <= request_data[TILES-1:0];
     end
   end
@@ -176,15 +199,36 @@ module vcu_apb_regs import vcu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a counter is clocked only when it adds something
+  vcu_clock_gate u_count_all_gate (
+    .clk         (clk),
+    .enable      (record_total != '0 || !core_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_all_clk)
+  );
+
+  always_ff @(posedge count_all_clk) begin
     if (!core_reset_n) begin
       count_all <= '0;
-      for (int t = 0; t < TILES; t++) begin
-        count_tile[t] <= '0;
-      end
     end else begin
       count_all <= count_all + 32'(record_total);
-      for (int t = 0; t < TILES; t++) begin
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : gen_count
+    logic count_clk;
+
+    vcu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_count_q[t*4 +: 4] != '0 || !core_reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!core_reset_n) begin
+        count_tile[t] <= '0;
+      end else begin
         count_tile[t] <= count_tile[t] + 32'(record_count_q[t*4 +: 4]);
       end
     end

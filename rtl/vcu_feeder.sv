@@ -168,6 +168,7 @@ module vcu_feeder
   logic [1:0] read_busy_q;
   logic [1:0] read_valid_next;
   logic [7:0] read_address_q;
+  logic       address_clk;
 
   always_comb begin
     if (start) begin
@@ -189,10 +190,17 @@ module vcu_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
+  vcu_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (start || read_after),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       read_address_q <= head_base[next_buffer_q];
-    end else if (read_after) begin
+    end else begin
       read_address_q <= read_address_q + 8'd1;
     end
   end
@@ -211,6 +219,8 @@ module vcu_feeder
   logic                 data_stage_first_q;
   logic [TILES-1:0]     data_stage_mask_q;
   logic [SOURCES-1:0]   data_stage_select_q [LANES][SELECT_COPIES];
+  logic                 read_stage_clk;
+  logic                 data_stage_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,10 +234,28 @@ module vcu_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage loads with the valid that it carries
+  vcu_clock_gate u_read_stage_gate (
+    .clk         (clk),
+    .enable      (active_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_stage_clk)
+  );
+
+  vcu_clock_gate u_data_stage_gate (
+    .clk         (clk),
+    .enable      (read_stage_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_stage_clk)
+  );
+
+  always_ff @(posedge read_stage_clk) begin
     read_stage_beat_q <= beat_q;
     read_stage_buffer_q <= buffer_q;
     read_stage_mask_q <= mask_q;
+  end
+
+  always_ff @(posedge data_stage_clk) begin
     data_stage_first_q <= read_stage_beat_q == '0;
     data_stage_mask_q <= read_stage_mask_q;
   end
@@ -247,7 +275,7 @@ module vcu_feeder
     };
 
     for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_stage_clk) begin
         data_stage_select_q[lane][copy] <= select;
       end
     end
@@ -316,6 +344,7 @@ module vcu_feeder
   logic [VERTEX_BITS*LANES-1:0] beat_vertex_q;
   logic [BLOCK_BITS-1:0]        beat_block_q;
   logic                         vertex_clk;
+  logic                         block_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,10 +370,15 @@ module vcu_feeder
   end
 
   // block index and records are held from the start until the next start
-  always_ff @(posedge clk) begin
-    if (start) begin
-      beat_block_q <= head_block[next_buffer_q];
-    end
+  vcu_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    beat_block_q <= head_block[next_buffer_q];
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_ray

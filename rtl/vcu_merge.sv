@@ -66,10 +66,24 @@ module vcu_merge import vcu_pkg::*; (
     end
   end
 
-  // input register
+  // input register, each record behind its own valid
   always_ff @(posedge clk) begin
     in_valid <= srv_valid;
-    in_data <= srv_data;
+  end
+
+  for (genvar r = 0; r < TILES*TILE_RECORDS; r++) begin : gen_record
+    logic record_clk;
+
+    vcu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (srv_valid[r]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      in_data[r*RECORD_BITS +: RECORD_BITS] <= srv_data[r*RECORD_BITS +: RECORD_BITS];
+    end
   end
 
   // rotating priority
@@ -285,7 +299,17 @@ module vcu_merge import vcu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the row data loads only for a row that row_valid will carry
+  logic row_clk;
+
+  vcu_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_pending),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_data <= packed_row;
   end
 

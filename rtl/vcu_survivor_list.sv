@@ -114,14 +114,37 @@ module vcu_survivor_list import vcu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
+  // The address of each list loads with its chip enable and the write data with a row, because the
+  // SRAM samples them only then.
+  for (genvar l = 0; l < 2; l++) begin : gen_address
+    logic address_clk;
+
+    vcu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (1'(l) == write_list ? row_valid : issue),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (1'(l) == write_list) begin
         sram_addr[l] <= write_count[7:0];
       end else begin
         sram_addr[l] <= read_issued[7:0];
       end
     end
+  end
+
+  logic wdata_clk;
+
+  vcu_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (row_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     sram_wdata <= row_data;
   end
 

@@ -36,6 +36,8 @@ module vcu_tile import vcu_pkg::*; (
   logic [2:0]                   in_permutation;
   logic [RAY_ID_BITS-1:0]       in_ray_id;
   logic [3:0]                   in_credit;
+  logic                         beat_clk;
+  logic                         header_clk;
 
   logic                         ray_load;
   logic                         ray_clk;
@@ -113,10 +115,29 @@ module vcu_tile import vcu_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Beat data loads with a valid beat. The block index and the ray are read only at a first beat, so they
+  // load only then and otherwise hold.
+  vcu_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  vcu_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (bc_valid & bc_first),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     in_first <= bc_first;
-    in_block <= bc_block;
     in_vertex <= bc_vertex;
+  end
+
+  always_ff @(posedge header_clk) begin
+    in_block <= bc_block;
     in_origin[0] <= ray_data[RAY_OX_LSB +: ORIGIN_BITS];
     in_origin[1] <= ray_data[RAY_OY_LSB +: ORIGIN_BITS];
     in_origin[2] <= ray_data[RAY_OZ_LSB +: ORIGIN_BITS];
@@ -187,9 +208,8 @@ module vcu_tile import vcu_pkg::*; (
     negative_y <= next_negative_y;
   end
 
-  // The ray is valid at the ports with the first beat only, and the input
-  // register takes it without a load enable to keep the ports logic-free. The
-  // first beat therefore reads it there and later beats read the held copy.
+  // The ray is valid at the ports with the first beat only. The first beat
+  // reads it in the input register and later beats read the held copy.
   always_comb begin
     if (in_first) begin
       select_x = first_select_x;

@@ -211,6 +211,7 @@ module vcu_vertex_buffer
       logic closed_short;
       logic written_last;
       logic taken;
+      logic block_clk;
 
       assign opened = allocate[b] && write_slot_q[b] == SLOT_BITS'(s);
       assign closed_short = close_short && open_buffer_q == 1'(b) && open_slot_q == SLOT_BITS'(s);
@@ -235,7 +236,16 @@ module vcu_vertex_buffer
         end
       end
 
-      always_ff @(posedge clk) begin
+      // The gate opens for a slot that the next row could open, and the load stays on opened, because
+      // opened comes too late in the cycle for a gate enable.
+      vcu_clock_gate u_block_gate (
+        .clk         (clk),
+        .enable      (row_valid && parity_q == 1'(b) && write_slot_q[b] == SLOT_BITS'(s)),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
+      );
+
+      always_ff @(posedge block_clk) begin
         if (opened) begin
           block_q[b][s] <= row_block;
         end
