@@ -102,6 +102,29 @@ signoff-rest:
 	$(call signoff_step,vt-check,$(MAKE) vt-check)
 	$(call signoff_step,flat-timing-check,$(MAKE) flat-timing-check)
 
+# own cells of each routed level by class, with sign-off's power per instance where its run is there
+# OpenROAD reads the DEF, since the router writes its database in a newer schema than OpenROAD takes.
+CELL_CLASS_SESSION := openroad -threads 1 -no_init -no_splash -exit
+TOP_POWER_TABLE := $(wildcard build/signoff_top_full/power/instances.tsv)
+TILE_POWER_TABLE := $(wildcard build/signoff_tile_full/power/instances.tsv)
+
+.PHONY: cell-classes
+cell-classes: build/vcu/reports/cell_classes.txt build/vcu_tile/reports/cell_classes.txt
+
+build/vcu/reports/cell_classes.txt: scripts/cell_classes.tcl build/vcu/layout/final.def build/vcu_tile/abstract/vcu_tile.lef \
+		$(TOP_POWER_TABLE)
+	@mkdir -p $(@D) && rm -f $@ $(@:.txt=.csv)
+	FLOW_HOME=$(FLOW_HOME) CELL_CLASSES_LAYOUT=build/vcu/layout/final.def CELL_CLASSES_POWER=$(TOP_POWER_TABLE) \
+		CELL_CLASSES_MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef build/vcu_tile/abstract/vcu_tile.lef" \
+		CELL_CLASSES_REPORT=$@ CELL_CLASSES_CSV=$(@:.txt=.csv) \
+		$(CELL_CLASS_SESSION) scripts/cell_classes.tcl > $(@D)/cell_classes.log 2>&1 || (tail -5 $(@D)/cell_classes.log; exit 1)
+
+build/vcu_tile/reports/cell_classes.txt: scripts/cell_classes.tcl build/vcu_tile/final.def $(TILE_POWER_TABLE)
+	@mkdir -p $(@D) && rm -f $@ $(@:.txt=.csv)
+	FLOW_HOME=$(FLOW_HOME) CELL_CLASSES_LAYOUT=build/vcu_tile/final.def CELL_CLASSES_POWER=$(TILE_POWER_TABLE) \
+		CELL_CLASSES_REPORT=$@ CELL_CLASSES_CSV=$(@:.txt=.csv) \
+		$(CELL_CLASS_SESSION) scripts/cell_classes.tcl > $(@D)/cell_classes.log 2>&1 || (tail -5 $(@D)/cell_classes.log; exit 1)
+
 # threshold-voltage mix of each routed level
 .PHONY: vt-check
 vt-check: build/vcu_tile/final.def build/vcu/layout/final.def

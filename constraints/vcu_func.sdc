@@ -22,10 +22,9 @@ if {![info exists top_views]} {
 set_load 10 [all_outputs]
 
 # scan enable
-# sign-off holds scan_en low in this mode, while the flow leaves it free so that repair also sees the shift paths
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Held low in the flow as in sign-off. The scan flops keep an unconditional check on their scan input, so every
+# scan hop is still timed against clk with scan_en low, and scan_en itself, held in both modes, is timed in neither.
+set_case_analysis 0 [get_ports scan_en]
 
 # port budgets
 source /opt/signoff/sdc.tcl

@@ -14,8 +14,6 @@ set cut_table $report_dir/7_gcells.csv
 set cut_report $report_dir/7_global_route.rpt
 source flow/top/spine_cuts.tcl
 
-# functional mode, as in the placement stage
-set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -global_routing
 set channel [open $report_dir/7_global_route_timing.rpt w]
 puts $channel [format "worst slack %.1f ps, total negative slack %.1f ps" \

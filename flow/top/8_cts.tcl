@@ -75,6 +75,8 @@ foreach pin $srams {
 }
 detailed_placement
 
+source flow/top/scan_order.tcl
+
 # port budgets count from the mean arrival of the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -84,10 +86,7 @@ set_propagated_clock [all_clocks]
 # repair
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $final_setup_margin
-# scan_en is free again for hold, so that the shift paths are padded too
-unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $final_hold_margin
 detailed_placement
 check_placement

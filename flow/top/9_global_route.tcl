@@ -28,11 +28,9 @@ if {[llength $scan_repeaters] > 0} {
   estimate_parasitics -global_routing
 }
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
 # Setup repair leaves the tree as built and keeps the hold buffers of the tree stage, so that the registers
 # stay within the port skew limit and the padding already done stands.
 repair_timing -setup -setup_margin $final_setup_margin -skip_last_gasp -skip_buffer_removal
-unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $final_hold_margin
 global_route -start_incremental
 detailed_placement
@@ -57,7 +55,6 @@ report_stage 9_global_route
 set channel [open $report_dir/9_global_route.rpt a]
 puts $channel "antenna violations before repair: $antennas"
 close $channel
-set_case_analysis 0 [get_ports $scan_enable_port]
 set route_stage 9_global_route
 run_hook route_report
 

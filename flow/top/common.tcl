@@ -209,8 +209,7 @@ proc report_clock_arrivals {file} {
 
 # timing of a stage with its tree, in functional mode; per-corner paths follow the totals
 proc report_stage {stage} {
-  global report_dir scan_enable_port
-  set_case_analysis 0 [get_ports $scan_enable_port]
+  global report_dir
   set channel [open $report_dir/$stage.rpt w]
   puts $channel [vt_mix]
   puts $channel [format "setup: worst slack %.1f ps, total negative slack %.1f ps" \
@@ -233,7 +232,6 @@ proc report_stage {stage} {
   report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $report_dir/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_checks.rpt
   report_clock_arrivals $report_dir/${stage}_clock.rpt
-  unset_case_analysis [get_ports $scan_enable_port]
 }
 
 # the nets from an input pin back through its repeaters to their driver

@@ -75,6 +75,14 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage_pattern *sync*.stage1*
+# scan_en tree: a bin of 30 um holds about 200 enables in the densest parts of the spine
+set scan_enable_bin 30.0
+set scan_enable_leaf_pins 48
+set scan_enable_branches 8
+set scan_enable_root_buffer BUFx16f_ASAP7_75t_R
+set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_max_slew 200
 
 # placement
 set place_density 0.60
@@ -116,7 +124,7 @@ set scan_out_reserve 10
 set final_hold_margin 6
 
 # local relief of the spine after the fresh global route: rounds, and gcells around each full one
-set relief_rounds 3
+set relief_rounds 6
 set relief_reach 1
 
 # detailed route
