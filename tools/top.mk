@@ -65,7 +65,7 @@ $(TOP_LAYOUT)/5_scan_stitch.odb: $(call top_sums,$(TOP_FLOW)/5_scan_stitch.tcl $
 		$(TOP_LAYOUT)/4_global_place.odb)
 	$(call top_run,5_scan_stitch)
 
-$(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.def $(TOP_REPORTS)/6_place.rpt &: $(call top_sums,$(TOP_FLOW)/6_place.tcl \
+$(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.def $(TOP_REPORTS)/6_place.rpt &: $(call top_sums,$(TOP_FLOW)/6_place.tcl $(TOP_FLOW)/scan_enable_tree.tcl \
 		$(TOP_COMMON) $(TOP_LAYOUT)/5_scan_stitch.odb)
 	$(call top_run,6_place)
 
@@ -74,7 +74,7 @@ $(TOP_LAYOUT)/7_global_route.odb $(TOP_REPORTS)/7_gcells.csv &: $(call top_sums,
 	$(top_slack_check)
 	$(call top_run,7_global_route)
 
-$(TOP_LAYOUT)/8_cts.odb: $(call top_sums,$(TOP_FLOW)/8_cts.tcl $(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb \
+$(TOP_LAYOUT)/8_cts.odb: $(call top_sums,$(TOP_FLOW)/8_cts.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_COMMON) $(TOP_LAYOUT)/6_place.odb \
 		build/vcu_tile/abstract/vcu_tile_ff.lib)
 	$(top_slack_check)
 	$(call top_run,8_cts)
