@@ -346,12 +346,6 @@ level in each mode and corner from the set's netlist with its parasitics and fro
 view, both under the set's constraints. The worst port slacks of the netlist must come within
 1 ps of those under the project's own constraints on the routed layout.
 
-``make handoff-check`` reads the set alone, each step in a fresh session, as an integrator
-would. It checks that every file is present and matches its checksum, that the LEF, every
-Liberty file and the netlist agree on every pin, that the block places in R0, MX, MY and R180
-with its supply pins on M9 (M6 for the tile), and that every port meets the budgets above
-against the Liberty and constraints of each mode and corner.
-
 .. table:: Files of each level, in ``build/handoff/vcu`` and ``build/handoff/vcu_tile``
 
    ===============================  ==============================================================
@@ -385,6 +379,73 @@ flat with both netlists.
    tt      0.70 V   25 C
    ff      0.77 V   0 C
    ======  =======  ===========
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the set alone, as an integrator would. Each placement and timing
+step runs in a fresh session that reads only the set and the platform's views. The check fails
+when an item fails or cannot be run.
+
+.. table:: Items of the hand-off check
+
+   ==================  ======================================================================
+   item                checked
+   ==================  ======================================================================
+   manifest            every file is present, not empty and listed in ``manifest.sha256``
+                       with a matching checksum
+   pins                the LEF, every Liberty view and the netlist agree on every port, bit
+                       and supply
+   constraints         the clocks, the ``scan_en`` constant and every port delay of each
+                       mode and corner against the budgets above
+   port slew and load  the input and output limits of every Liberty view against the port
+                       driver and load
+   placement           the block in R0, MX, MY and R180 on the site grid, with its supply
+                       pins on M9 (M6 for the tile)
+   timing              every port within its budget, from the Liberty view under the
+                       constraints of each mode and corner
+   cell references     every cell of the netlist in the platform's views or delivered
+   ==================  ======================================================================
+
+The parasitics can come as one SPEF for every corner or as one for each corner
+(``LEVEL_CORNER.spef``), and the check expects whichever the manifest lists.
+
+The port slew and load item takes every input as driven by ``BUFx4_ASAP7_75t_L`` and every
+output as loaded with 10 fF, as given under Port timing, and the constraints of every mode and
+corner must say the same. Every input bit of every Liberty view must carry a positive
+``max_transition``, and every output bit a ``max_capacitance`` of at least 10 fF. The transition
+at an input is read from the rise and fall tables of the driver in the platform's LVT Liberty at
+the view's corner, with the largest capacitance the view gives the pin as the load. The
+constraints give the driver no input transition, so the worst over its table (5 to 320 ps) is
+taken. No wire is counted between the driver and the pin. The check prints the least margins of
+each port group.
+
+.. table:: Port limits of the release 1.0 set, worst of the six views of each level
+
+   ==========  ===========  ======================  ===================  ==================
+   level       driven       least margin to         least                least margin to
+               transition   ``max_transition``      ``max_capacitance``  ``max_capacitance``
+   ==========  ===========  ======================  ===================  ==================
+   vcu         61.1 ps      242.8 ps                92.16 fF             82.16 fF
+                            (``scan_in[31]``)
+   vcu_tile    34.3 ps      283.7 ps                92.16 fF             82.16 fF
+                            (``ray_data[77]``)
+   ==========  ===========  ======================  ===================  ==================
+
+The transitions are worst in ``func`` mode at SS, and the output limits are the same in every
+view.
+
+Every cell that a level's netlist instantiates must be a standard cell that the flow reads from
+the platform, of the L, R or SL flavour with a LEF and a Liberty view at each corner, or a macro
+delivered for that level. The top may hold ``fakeram_256x128`` from the platform and
+``vcu_tile`` from the set, and the tile holds no macro. Any other name fails, including the
+platform's other flavours and SRAM sizes. Cells without timing (tap and filler cells) need a LEF
+only. On the release 1.0 set the tile's netlist holds 20,057 instances of 168 standard cells,
+and the top's 104,908 instances of 244 standard cells, eight tiles and eight SRAMs.
+
+The check reads the GDS and the SPEF only for their checksums. It does not compare the GDS with
+the LEF, and it does not time the netlist with its parasitics, which ``make handoff`` does when
+it builds the set. The netlist is read for its ports and its cell references alone.
 
 Caveats
 -------

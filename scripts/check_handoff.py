@@ -2,6 +2,8 @@
 
 import argparse
 import concurrent.futures
+import functools
+import gzip
 import hashlib
 import os
 import re
@@ -61,6 +63,20 @@ BUDGETS = {
 }
 
 
+# driver of every input and load of every output, in every mode: ogeechee-vcu interface specification,
+# section Ports of vcu, which the tile's sign-off settings repeat
+DRIVER = ("BUFx4_ASAP7_75t_L", "Y")
+LOAD = 10.0
+
+# platform views as the flow reads them, and the macros each level holds besides the standard cells
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+SRAM = "fakeram_256x128"
+MACROS = {"vcu_tile": (), "vcu": ("vcu_tile", SRAM)}
+
+# cells without timing, which need a LEF alone
+PHYSICAL_ONLY = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
+
+
 class CheckError(Exception):
     pass
 
@@ -69,10 +85,14 @@ def counted(number, noun):
     return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
 
 
-def glob_match(pattern, name):
+@functools.lru_cache(maxsize=None)
+def glob_expression(pattern):
     # brackets are literal, as in get_ports without -regexp
-    expression = "".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern)
-    return re.fullmatch(expression, name) is not None
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern))
+
+
+def glob_match(pattern, name):
+    return glob_expression(pattern).fullmatch(name) is not None
 
 
 def budget_for(level, mode, base, direction):
@@ -260,8 +280,9 @@ class Group:
     groups: list = field(default_factory=list)
 
 
-def read_liberty(path):
-    text = path.read_text()
+def read_liberty(path, text=None):
+    if text is None:
+        text = path.read_text()
     tokens = []
     line = 1
     position = 0
@@ -344,12 +365,17 @@ def liberty_cell(library, level):
     return cells[0]
 
 
-def liberty_ports(library, cell):
+def bus_types(library, cell):
     types = {}
     for group in library.groups + cell.groups:
         if group.kind == "type":
             attributes = group.attributes
             types[group.arguments[0]] = (int(attributes["bit_from"]), int(attributes["bit_to"]))
+    return types
+
+
+def liberty_ports(library, cell):
+    types = bus_types(library, cell)
     ports, supplies = {}, {}
     for group in cell.groups:
         if group.kind == "pg_pin":
@@ -424,6 +450,221 @@ def liberty_clock_pins(cell):
             for name in group.arguments}
 
 
+def liberty_pins(library, cell):
+    # attributes of every bit, each with those of its bus unless it gives its own
+    types = bus_types(library, cell)
+    pins = {}
+    for group in cell.groups:
+        if group.kind == "pin":
+            for name in group.arguments:
+                pins[name] = dict(group.attributes)
+        elif group.kind == "bus":
+            name = group.arguments[0]
+            members = {bit: member.attributes for member in group.groups if member.kind == "pin"
+                       for bit in member.arguments}
+            if not members:
+                if group.attributes.get("bus_type") not in types:
+                    raise CheckError(f"bus {name} has the undefined bus_type {group.attributes.get('bus_type')}")
+                members = {f"{name}[{index}]": {} for index in bus_range(*types[group.attributes["bus_type"]])}
+            for bit, own in members.items():
+                pins[bit] = {**group.attributes, **own}
+    return pins
+
+
+def liberty_units(library):
+    # scale of the library's time to ps and of its capacitance to fF
+    time = re.fullmatch(r"(\d+(?:\.\d+)?)\s*(fs|ps|ns|us)", str(library.attributes.get("time_unit", "")).strip())
+    load = library.attributes.get("capacitive_load_unit")
+    scales = {"ff": 1.0, "pf": 1e3}
+    if not time or not isinstance(load, list) or len(load) != 2 or load[1].lower() not in scales:
+        raise CheckError(f"units of {library.arguments[0]} not understood (time_unit "
+                         f"{library.attributes.get('time_unit')}, capacitive_load_unit {load})")
+    time_scale = float(time.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}[time.group(2)]
+    return time_scale, float(load[0]) * scales[load[1].lower()]
+
+
+def numbers(arguments):
+    if isinstance(arguments, str):
+        arguments = [arguments]
+    return [float(value) for text in arguments or [] for value in text.split(",") if value.strip()]
+
+
+def interpolate(points, values, x):
+    # linear, and beyond the table along its end segments, as timers extrapolate
+    if len(points) == 1:
+        return values[0]
+    index = 1
+    while index < len(points) - 1 and x > points[index]:
+        index += 1
+    x0, x1 = points[index - 1], points[index]
+    y0, y1 = values[index - 1], values[index]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def worst_transition(library, table, load):
+    # the largest transition of a table at one load over every input transition it gives
+    templates = {group.arguments[0]: group for group in library.groups if group.kind == "lu_table_template"}
+    template = templates.get(table.arguments[0]) if table.arguments else None
+    if template is None:
+        raise CheckError(f"{table.kind} has the undefined template {table.arguments}")
+    variables = [template.attributes.get(f"variable_{axis}") for axis in (1, 2)]
+    indices = [numbers(table.attributes.get(f"index_{axis}") or template.attributes.get(f"index_{axis}"))
+               for axis in (1, 2)]
+    rows = [numbers(row) for row in table.attributes.get("values", [])]
+    if variables == ["total_output_net_capacitance", None]:
+        curves = rows
+        loads = indices[0]
+    elif variables == ["input_net_transition", "total_output_net_capacitance"]:
+        curves = rows
+        loads = indices[1]
+    elif variables == ["total_output_net_capacitance", "input_net_transition"]:
+        curves = [list(column) for column in zip(*rows)]
+        loads = indices[0]
+    else:
+        raise CheckError(f"{table.kind} on {variables} not understood")
+    if not curves or any(len(curve) != len(loads) for curve in curves):
+        raise CheckError(f"{table.kind} does not fill its {len(loads)} loads")
+    return max(interpolate(loads, curve, load) for curve in curves)
+
+
+class Driver:
+    def __init__(self, path, data, name, pin):
+        found = re.search(rb'\n\s*cell\s*\(\s*"?' + re.escape(name.encode()) + rb'"?\s*\)\s*\{', data)
+        if not found:
+            raise CheckError(f"{path} has no cell {name}")
+        depth = 0
+        for brace in re.finditer(rb"[{}]", data[found.end() - 1:]):
+            depth += 1 if brace.group() == b"{" else -1
+            if depth == 0:
+                break
+        else:
+            raise CheckError(f"{path}: cell {name} is not closed")
+        first = re.search(rb"\n\s*cell\s*\(", data)
+        text = data[:first.start()] + data[found.start():found.end() - 1 + brace.end()] + b"\n}\n"
+        self.library = read_liberty(f"{path} (cell {name})", text.decode("latin-1"))
+        self.time_scale, self.load_scale = liberty_units(self.library)
+        cell = liberty_cell(self.library, name)
+        tables = [table for group in cell.groups if group.kind == "pin" and pin in group.arguments
+                  for timing in group.groups if timing.kind == "timing"
+                  for table in timing.groups if table.kind in ("rise_transition", "fall_transition")]
+        if {table.kind for table in tables} != {"rise_transition", "fall_transition"}:
+            raise CheckError(f"{name} pin {pin} lacks rise or fall transition tables in {path}")
+        self.tables = tables
+
+    def transition(self, load):
+        # ps into a load in fF
+        return self.time_scale * max(worst_transition(self.library, table, load / self.load_scale)
+                                     for table in self.tables)
+
+
+def find_driver(platform, corner):
+    name, pin = DRIVER
+    pattern = re.compile(rb'\bcell\s*\(\s*"?' + re.escape(name.encode()) + rb'"?\s*\)')
+    # the buffers' files first, to skip reading the large ones
+    for path in sorted(kit_liberty(platform, corner), key=lambda path: "_INVBUF_" not in path.name):
+        data = gzip.open(path).read() if path.name.endswith(".gz") else path.read_bytes()
+        if pattern.search(data):
+            return Driver(path, data, name, pin)
+    raise CheckError(f"{name} is in none of the platform's Liberty files at {corner}")
+
+
+def judge_port_limits(ports, views, drivers, rows):
+    # views {(mode, corner): (library, cell, constraints)}, and rows collects the least margins of each port group
+    problems = []
+    for (mode, corner), (library, cell, constraints) in views.items():
+        label = f"{mode} {corner}"
+        time_scale, load_scale = liberty_units(library)
+        pins = liberty_pins(library, cell)
+        faults = {}
+        for base, port in ports.items():
+            row = rows.setdefault(base, {"direction": port.direction, "bits": len(port.bits(base))})
+            for bit in port.bits(base):
+                attributes = pins.get(bit)
+                if attributes is None:
+                    faults.setdefault("missing from the view", []).append(bit)
+                    continue
+                if port.direction in ("input", "inout"):
+                    driver = constraints.drivers.get(bit, (None, None))
+                    if driver[0] != DRIVER[0] or driver[1] not in (None, DRIVER[1]):
+                        faults.setdefault(f"no driver {DRIVER[0]} in the SDC", []).append(bit)
+                    capacitances = [float(attributes[key]) for key in ("capacitance", "rise_capacitance",
+                                                                       "fall_capacitance") if key in attributes]
+                    capacitances += [float(value) for key in ("rise_capacitance_range", "fall_capacitance_range")
+                                     for value in attributes.get(key, [])]
+                    if "max_transition" not in attributes:
+                        faults.setdefault("no max_transition", []).append(bit)
+                    elif float(attributes["max_transition"]) <= 0:
+                        faults.setdefault("max_transition of 0 or less", []).append(bit)
+                    elif not capacitances:
+                        faults.setdefault("no pin capacitance", []).append(bit)
+                    else:
+                        limit = float(attributes["max_transition"]) * time_scale
+                        capacitance = max(capacitances) * load_scale
+                        transition = drivers[corner].transition(capacitance)
+                        if transition > limit:
+                            faults.setdefault("driven transition above max_transition", []).append(
+                                f"{bit} {transition:.1f} > {limit:.1f} ps")
+                        row["capacitance"] = max(row.get("capacitance", 0.0), capacitance)
+                        row["transition"] = max(row.get("transition", 0.0), transition)
+                        row["max_transition"] = min(row.get("max_transition", limit), limit)
+                        if limit - transition < row.get("transition_margin", (float("inf"),))[0]:
+                            row["transition_margin"] = (limit - transition, f"{bit} {label}", transition,
+                                                        capacitance, limit)
+                if port.direction in ("output", "inout"):
+                    if constraints.loads.get(bit) != LOAD:
+                        faults.setdefault(f"no set_load {LOAD:g} in the SDC", []).append(bit)
+                    if "max_capacitance" not in attributes:
+                        faults.setdefault("no max_capacitance", []).append(bit)
+                        continue
+                    limit = float(attributes["max_capacitance"]) * load_scale
+                    if limit <= 0:
+                        faults.setdefault("max_capacitance of 0 or less", []).append(bit)
+                    elif limit < LOAD:
+                        faults.setdefault(f"max_capacitance below {LOAD:g} fF", []).append(f"{bit} {limit:g} fF")
+                    row["max_capacitance"] = min(row.get("max_capacitance", limit), limit)
+                    if limit - LOAD < row.get("load_margin", (float("inf"),))[0]:
+                        row["load_margin"] = (limit - LOAD, f"{bit} {label}", limit)
+        for text, bits in faults.items():
+            problems.append(f"{label}: {text} on {counted(len(bits), 'bit')} ({', '.join(bits[:3])})")
+    missing = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in views]
+    if missing:
+        problems.insert(0, f"no view or constraints read for {', '.join(missing)}")
+    if problems:
+        return False, f"{counted(len(problems), 'problem')}: {'; '.join(problems[:6])}"
+    texts = [f"{sum(row['bits'] for row in rows.values())} bits in {len(views)} views"]
+    margins = [row["transition_margin"] for row in rows.values() if "transition_margin" in row]
+    if margins:
+        margin, place, transition, capacitance, limit = min(margins)
+        highest = max(row.get("transition", 0.0) for row in rows.values())
+        texts.append(f"{DRIVER[0]} drives the inputs to at most {highest:.1f} ps, least margin to max_transition "
+                     f"{margin:.1f} ps ({place}, {transition:.1f} ps into {capacitance:.2f} fF against {limit:.1f} ps)")
+    margins = [row["load_margin"] for row in rows.values() if "load_margin" in row]
+    if margins:
+        margin, place, limit = min(margins)
+        texts.append(f"{LOAD:g} fF on every output, least margin to max_capacitance {margin:.2f} fF "
+                     f"({place}, limit {limit:g} fF)")
+    return True, "; ".join(texts)
+
+
+def port_limit_table(rows):
+    columns = [("group", 16), ("direction", 9), ("bits", 5), ("pin fF", 7), ("slew ps", 8), ("max_transition ps", 17),
+               ("margin ps", 9), ("max_capacitance fF", 18), ("margin fF", 9)]
+    lines = [" ".join(f"{title:<{width}}" if index < 2 else f"{title:>{width}}"
+                      for index, (title, width) in enumerate(columns)) + "  least margin at"]
+    for name, row in rows.items():
+        figures = [name, row["direction"], str(row["bits"])]
+        for key, digits in (("capacitance", 2), ("transition", 1), ("max_transition", 1), ("transition_margin", 1),
+                            ("max_capacitance", 2), ("load_margin", 2)):
+            value = row.get(key)
+            value = value[0] if isinstance(value, tuple) else value
+            figures.append("-" if value is None else f"{value:.{digits}f}")
+        places = [row[key][1] for key in ("transition_margin", "load_margin") if key in row]
+        lines.append(" ".join(f"{figure:<{width}}" if index < 2 else f"{figure:>{width}}"
+                              for index, (figure, (_, width)) in enumerate(zip(figures, columns)))
+                     + f"  {', '.join(places)}")
+    return lines
+
+
 # netlist
 
 def read_netlist(path, level):
@@ -471,6 +712,33 @@ def read_netlist(path, level):
     if header is None:
         raise CheckError(f"{path} has no module {level} (modules: {', '.join(modules[:5]) or 'none'})")
     return header
+
+
+VERILOG_DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "wand", "wor", "supply0", "supply1",
+                        "assign", "module"}
+VERILOG_INSTANCE = re.compile(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*(?:\[[^\]]*\]\s*)?\(", re.S)
+
+
+def read_references(path):
+    # instances of each cell, leaving out the modules that the netlist defines itself
+    text = path.read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\bendmodule\b", ";", text)
+    references, modules = {}, set()
+    for statement in text.split(";"):
+        words = statement.split(None, 2)
+        if not words:
+            continue
+        if words[0] in VERILOG_DECLARATIONS:
+            if words[0] == "module" and len(words) > 1:
+                modules.add(re.match(r"[^\s(]+", words[1]).group())
+            continue
+        found = VERILOG_INSTANCE.match(statement)
+        if not found:
+            raise CheckError(f"{path}: {' '.join(statement.split())[:60]!r} not understood")
+        references[found.group(1)] = references.get(found.group(1), 0) + 1
+    return {name: count for name, count in references.items() if name not in modules}
 
 
 def write_wrapper(path, level, order, ports):
@@ -568,6 +836,8 @@ class Constraints:
     delays: dict = field(default_factory=dict)
     constant: dict = field(default_factory=dict)
     false_paths: list = field(default_factory=list)
+    drivers: dict = field(default_factory=dict)
+    loads: dict = field(default_factory=dict)
 
     def cut(self, kind, launch, capture):
         return any(kind in kinds and launch in starts and capture in ends for kinds, starts, ends in self.false_paths)
@@ -647,6 +917,33 @@ def read_sdc(path, ports):
             for group in groups:
                 others = set().union(*[other for other in groups if other is not group])
                 found.false_paths.append(({"max", "min"}, group, others))
+        elif command == "set_driving_cell":
+            options = {}
+            position = 1
+            while position < len(words) - 1:
+                word = words[position]
+                if word in ("-lib_cell", "-pin", "-library", "-from_pin", "-input_transition_rise",
+                            "-input_transition_fall"):
+                    options[word] = words[position + 1]
+                    position += 2
+                elif word in ("-rise", "-fall", "-min", "-max", "-dont_scale", "-no_design_rule"):
+                    position += 1
+                else:
+                    raise CheckError(f"{path} line {number}: set_driving_cell {word} not understood")
+            if "-lib_cell" not in options or position != len(words) - 1:
+                raise CheckError(f"{path} line {number}: set_driving_cell without a cell or ports")
+            for bit in select(words[-1], number):
+                found.drivers[bit] = (options["-lib_cell"], options.get("-pin"))
+        elif command == "set_load":
+            flags = [word for word in words[1:-2] if word in ("-pin_load", "-min", "-max", "-rise", "-fall")]
+            if len(words) < 3 or len(flags) != len(words) - 3:
+                raise CheckError(f"{path} line {number}: set_load {' '.join(words[1:])} not understood")
+            for bit in select(words[-1], number):
+                found.loads[bit] = float(words[-2])
+        elif command == "set_units":
+            units = dict(zip(words[1::2], words[2::2]))
+            if units.get("-capacitance", "fF") not in ("fF", "1fF", "1.0fF"):
+                raise CheckError(f"{path} line {number}: loads in {units['-capacitance']}, not fF")
         elif command == "set_propagated_clock":
             clocks = re.fullmatch(r"\[\s*(all_clocks|get_clocks)\s*(.*?)\s*\]", words[-1].strip(), re.S)
             if len(words) != 2 or not clocks:
@@ -695,10 +992,106 @@ def read_sdc(path, ports):
     return found
 
 
+# platform
+
+def kit_lefs(platform):
+    return [platform / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in FLAVOURS]
+
+
+def kit_liberty(platform, corner):
+    folder = platform / "lib" / "NLDM"
+    files = []
+    for vt in FLAVOURS.values():
+        for group in ("AO", "INVBUF", "OA", "SIMPLE"):
+            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{vt}_{corner.upper()}_*.lib*"))
+            if not found:
+                raise CheckError(f"{folder} has no {group} {vt} Liberty at {corner}")
+            files.append(found[0])
+        files.append(folder / f"asap7sc7p5t_SEQ_{vt}_{corner.upper()}_nldm_220123.lib")
+    return files
+
+
+def macro_lefs(platform, handoff, level):
+    views = {SRAM: platform / "lef" / f"{SRAM}.lef", "vcu_tile": handoff / "vcu_tile" / "vcu_tile.lef"}
+    return {name: views[name] for name in MACROS[level]}
+
+
+def macro_liberty(platform, handoff, level, mode, corner):
+    views = {SRAM: platform / "lib" / "NLDM" / f"{SRAM}.lib",
+             "vcu_tile": handoff / "vcu_tile" / f"vcu_tile_{mode}_{corner}.lib"}
+    return {name: views[name] for name in MACROS[level]}
+
+
+def judge_references(level, references, platform, handoff, lef_cells, liberty_cells):
+    # lef_cells {file: {master: type}} from the placement session, liberty_cells {(mode, corner): {file: cells}}
+    problems = []
+    kit_masters = {}
+    for path in kit_lefs(platform):
+        if str(path) not in lef_cells:
+            problems.append(f"no cells from {path.name}")
+        kit_masters.update(lef_cells.get(str(path), {}))
+    kit_cells = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) not in liberty_cells:
+                problems.append(f"no cell list from the {mode} {corner} timing session")
+                continue
+            cells = set()
+            for path in kit_liberty(platform, corner):
+                if str(path) not in liberty_cells[(mode, corner)]:
+                    problems.append(f"no cells from {path.name} in the {mode} {corner} session")
+                cells |= liberty_cells[(mode, corner)].get(str(path), set())
+            kit_cells[(mode, corner)] = cells
+    unknown, partial = [], {}
+    standard, macros = 0, []
+    for name, count in sorted(references.items()):
+        lacking = []
+        if name in MACROS[level]:
+            if name not in lef_cells.get(str(macro_lefs(platform, handoff, level)[name]), {}):
+                lacking.append("LEF")
+            for mode in MODES:
+                for corner in CORNERS:
+                    liberty = macro_liberty(platform, handoff, level, mode, corner)[name]
+                    if name not in liberty_cells.get((mode, corner), {}).get(str(liberty), ()):
+                        lacking.append(f"{mode} {corner} Liberty")
+            macros.append(f"{count} {name}")
+        elif name in kit_masters or any(name in cells for cells in kit_cells.values()):
+            if name not in kit_masters:
+                lacking.append("LEF")
+            elif not kit_masters[name].startswith(PHYSICAL_ONLY):
+                lacking += [f"{mode} {corner} Liberty" for (mode, corner), cells in kit_cells.items()
+                            if name not in cells]
+            standard += 1
+        else:
+            unknown.append(f"{name} ({counted(count, 'instance')})")
+        for item in lacking:
+            partial.setdefault(item, []).append(name)
+    if unknown:
+        problems.insert(0, f"{counted(len(unknown), 'unknown cell')}: "
+                           f"{', '.join(unknown[:8])}")
+    for item, names in partial.items():
+        problems.append(f"{counted(len(names), 'cell')} without {item} ({', '.join(names[:4])})")
+    if problems:
+        return False, f"{counted(len(problems), 'problem')}: {'; '.join(problems[:6])}"
+    text = (f"{sum(references.values())} instances of {len(references)} cells, {standard} of them standard cells "
+            f"with a LEF and Liberty at {', '.join(CORNERS)}")
+    if macros:
+        text += f", and {' and '.join(macros)} with the views of the set and the platform"
+    return True, text
+
+
 # hand-off folder
 
-def expected_files(level):
-    names = [f"{level}.{suffix}" for suffix in ("gds", "lef", "v", "spef")]
+def expected_files(level, listed):
+    # the parasitics come as one SPEF for every corner or one a corner, as the manifest lists them
+    names = [f"{level}.{suffix}" for suffix in ("gds", "lef", "v")]
+    single = [f"{level}.spef"]
+    each = [f"{level}_{corner}.spef" for corner in CORNERS]
+    spefs = [name for name in single + each if f"{level}/{name}" in listed]
+    if spefs not in (single, each):
+        raise CheckError(f"manifest.sha256 lists {', '.join(spefs) or 'no SPEF'} for {level}, "
+                         f"not {single[0]} alone nor one SPEF for each of {', '.join(CORNERS)}")
+    names += spefs
     for mode in MODES:
         for corner in CORNERS:
             names += [f"{level}_{mode}_{corner}.lib", f"{level}_{mode}_{corner}.sdc"]
@@ -706,19 +1099,19 @@ def expected_files(level):
 
 
 def check_manifest(handoff, levels):
-    expected = [name for level in levels for name in expected_files(level)]
-    missing = [name for name in expected if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
-    if missing:
-        raise CheckError(f"missing or empty: {', '.join(missing)}")
-    listing = handoff / "manifest.txt"
-    if not listing.is_file() or not listing.read_text().strip():
-        raise CheckError("manifest.txt is missing or empty")
     sums = {}
     for number, line in enumerate((handoff / "manifest.sha256").read_text().splitlines(), 1):
         found = re.fullmatch(r"([0-9a-f]{64}) [ *](\S+)", line)
         if not found:
             raise CheckError(f"manifest.sha256 line {number} not understood: {line!r}")
         sums[found.group(2)] = found.group(1)
+    expected = [name for level in levels for name in expected_files(level, sums)]
+    missing = [name for name in expected if not (handoff / name).is_file() or (handoff / name).stat().st_size == 0]
+    if missing:
+        raise CheckError(f"missing or empty: {', '.join(missing)}")
+    listing = handoff / "manifest.txt"
+    if not listing.is_file() or not listing.read_text().strip():
+        raise CheckError("manifest.txt is missing or empty")
     unlisted = [name for name in expected if name not in sums]
     if unlisted:
         raise CheckError(f"manifest.sha256 does not list {', '.join(unlisted)}")
@@ -736,7 +1129,9 @@ def check_manifest(handoff, levels):
             wrong.append(name)
     if wrong:
         raise CheckError(f"sums differ for {', '.join(wrong)}")
-    return f"{len(expected)} files present, {len(sums)} sums agree"
+    spefs = [f"{level}.spef" if f"{level}/{level}.spef" in expected else f"{level}_{{{','.join(CORNERS)}}}.spef"
+             for level in levels]
+    return f"{len(expected)} files present (parasitics in {' and '.join(spefs)}), {len(sums)} sums agree"
 
 
 def compare_ports(reference, other, label, ordered):
@@ -779,7 +1174,15 @@ def run_session(arguments, work, task, level, mode=None, corner=None):
     result = work / f"{stem}.txt"
     log = work / f"{stem}.log"
     result.unlink(missing_ok=True)
+    platform = arguments.platform.absolute()
+    handoff = arguments.handoff.absolute()
+    lefs = kit_lefs(platform) + list(macro_lefs(platform, handoff, level).values())
+    libraries = []
+    if task == "timing":
+        libraries = kit_liberty(platform, corner) + list(macro_liberty(platform, handoff, level, mode, corner).values())
     environment = dict(os.environ, HANDOFF_CHECK_TASK=task, HANDOFF_CHECK_LEVEL=level,
+                       HANDOFF_CHECK_LEFS=" ".join(str(path) for path in lefs),
+                       HANDOFF_CHECK_LIBERTY=" ".join(str(path) for path in libraries),
                        HANDOFF_CHECK_FOLDER=str(arguments.handoff.resolve()),
                        HANDOFF_CHECK_PLATFORM=str(arguments.platform.resolve()),
                        HANDOFF_CHECK_WRAPPER=str((work / f"{level}_wrapper.v").resolve()),
@@ -1117,7 +1520,8 @@ def main():
     report.run("manifest", lambda: (True, check_manifest(handoff, arguments.levels)))
 
     # pins of every view against the netlist
-    netlists, lefs, cells = {}, {}, {}
+    netlists, lefs, cells, libraries, sdcs, drivers = {}, {}, {}, {}, {}, {}
+    platform = arguments.platform.absolute()
     for level in arguments.levels:
         folder = handoff / level
         (work / f"{level}_wrapper.v").unlink(missing_ok=True)
@@ -1154,6 +1558,7 @@ def main():
                         problems.append(f"{name} not read: {error}")
                         continue
                     cells[(level, mode, corner)] = cell
+                    libraries[(level, mode, corner)] = library
                     problems += compare_ports(signals, lib_signals, name, ordered=True)
                     wanted = {"VDD": "primary_power", "VSS": "primary_ground"}
                     if lib_supplies != wanted:
@@ -1176,11 +1581,35 @@ def main():
                         raise CheckError("no Liberty view was read")
                     ports = {name: port for name, port in netlists[level][1].items() if name not in SUPPLIES}
                     found = read_sdc(folder / f"{level}_{mode}_{corner}.sdc", ports)
+                    sdcs[(level, mode, corner)] = found
                     return judge_constraints(found, level, mode, ports, cells[(level, mode, corner)])
 
                 report.run(f"{level} {mode} {corner} constraints", constraints)
 
+        # port slew and load against the limits of every view
+        rows = {}
+
+        def port_limits(level=level, rows=rows):
+            if level not in netlists:
+                raise CheckError("no port list, because the netlist was not read")
+            for corner in CORNERS:
+                if corner not in drivers:
+                    drivers[corner] = find_driver(platform, corner)
+            ports = {name: port for name, port in netlists[level][1].items() if name not in SUPPLIES}
+            views = {(mode, corner): (libraries[(level, mode, corner)], cells[(level, mode, corner)],
+                                      sdcs[(level, mode, corner)])
+                     for mode in MODES for corner in CORNERS if (level, mode, corner) in sdcs}
+            return judge_port_limits(ports, views, drivers, rows)
+
+        report.run(f"{level} port slew and load", port_limits)
+        if rows:
+            print(f"  {level} port groups, least margin of every mode and corner:")
+            for line in port_limit_table(rows):
+                print(f"    {line}")
+
     # layout sessions, at most four at a time
+    lef_cells = {level: {} for level in arguments.levels}
+    liberty_cells = {level: {} for level in arguments.levels}
     tasks = []
     for level in arguments.levels:
         tasks.append(("place", level, None, None))
@@ -1200,7 +1629,15 @@ def main():
                 report.add(False, name, "no wrapper, because the netlist was not read")
                 continue
             try:
-                lines = future.result()
+                lines = []
+                for line in future.result():
+                    words = line.split() or [""]
+                    if words[0] == "lef" and len(words) == 4:
+                        lef_cells[level].setdefault(words[1], {})[words[2]] = words[3]
+                    elif words[0] == "cell" and len(words) == 3:
+                        liberty_cells[level].setdefault((mode, corner), {}).setdefault(words[1], set()).add(words[2])
+                    else:
+                        lines.append(line)
             except Exception as error:
                 if not isinstance(error, CheckError):
                     error = f"{type(error).__name__}: {error}"
@@ -1233,6 +1670,15 @@ def main():
                                         liberty_arcs(cells[(level, mode, corner)]))
 
                 report.run(name, timing)
+
+    # cells of each netlist against the platform's views and the macros of the set
+    for level in arguments.levels:
+        def references(level=level):
+            found = read_references(handoff / level / f"{level}.v")
+            return judge_references(level, found, platform, handoff.absolute(), lef_cells[level],
+                                    liberty_cells[level])
+
+        report.run(f"{level} cell references", references)
 
     failed = report.items.count(False)
     if failed:

@@ -19,14 +19,18 @@ proc finish {} {
 }
 
 if {$task eq "place"} {
-  # platform views, then the hand-off, with the tile that the top's integrator also receives
+  # platform views and macros as the check names them, each with the masters it holds, then the hand-off
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram_256x128.lef
-  if {$level ne "vcu_tile"} {
-    read_lef $handoff/vcu_tile/vcu_tile.lef
+  foreach file $::env(HANDOFF_CHECK_LEFS) {
+    set known [lmap lib [[ord::get_db] getLibs] {$lib getName}]
+    read_lef $file
+    foreach lib [[ord::get_db] getLibs] {
+      if {[$lib getName] ni $known} {
+        foreach master [$lib getMasters] {
+          puts $channel "lef $file [$master getName] [$master getType]"
+        }
+      }
+    }
   }
   read_lef $handoff/$level/$level.lef
   read_verilog $wrapper
@@ -78,22 +82,24 @@ if {$task eq "place"} {
   }
   set mode $::env(HANDOFF_CHECK_MODE)
   set corner $::env(HANDOFF_CHECK_CORNER)
-  set upper [string toupper $corner]
 
   # The platform's Liberty files carry timing groups on output pins, which the reader skips.
   suppress_message STA 1212
-  set lib_dir $platform/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_*.lib*]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram_256x128.lib
-  if {$level ne "vcu_tile"} {
-    read_liberty $handoff/vcu_tile/vcu_tile_${mode}_$corner.lib
+
+  # platform views and macros as the check names them, then the hand-off
+  foreach file $::env(HANDOFF_CHECK_LIBERTY) {
+    read_liberty $file
   }
   read_liberty $handoff/$level/${level}_${mode}_$corner.lib
+
+  # cells of every library read
+  foreach library [get_libs *] {
+    set file [get_property $library filename]
+    foreach cell [get_lib_cells [get_name $library]/*] {
+      puts $channel "cell $file [get_name $cell]"
+    }
+  }
+
   read_verilog $wrapper
   link_design ${level}_wrapper
   read_sdc $handoff/$level/${level}_${mode}_$corner.sdc
