@@ -26,14 +26,9 @@ route_afresh
 # local relief
 # The spine's rows run full on every horizontal layer, so a route can end a track over in a few gcells. Each
 # such gcell gets a placement blockage over it and the gcells around it for one legalization, which moves the
-# cells there aside, and the route is made afresh. A round that does not lower the overflow has only moved the
-# cells to the next gcell, which then runs full, so the next round blocks one gcell further around.
+# cells there aside, and the route is made afresh.
 set relief_history [list [expr {int($spine_overflow)}]]
-set reach $relief_reach
 for {set round 1} {$round <= $relief_rounds && $spine_overflow > 0} {incr round} {
-  if {$round > 2 && [lindex $relief_history end] >= [lindex $relief_history end-1]} {
-    incr reach
-  }
   set blockages {}
   set last_x [expr {[llength $grid_x] - 1}]
   set last_y [expr {[llength $grid_y] - 1}]
@@ -43,9 +38,9 @@ for {set round 1} {$round <= $relief_rounds && $spine_overflow > 0} {incr round}
         lassign [dict get $gcells $i $j [$layer getName]] capacity usage
         if {$usage > $capacity} {
           lappend blockages [odb::dbBlockage_create $block \
-            [lindex $grid_x [expr {max(0, $i - $reach)}]] [lindex $grid_y [expr {max(0, $j - $reach)}]] \
-            [lindex $grid_x [expr {min($last_x, $i + $reach + 1)}]] \
-            [lindex $grid_y [expr {min($last_y, $j + $reach + 1)}]]]
+            [lindex $grid_x [expr {max(0, $i - $relief_reach)}]] [lindex $grid_y [expr {max(0, $j - $relief_reach)}]] \
+            [lindex $grid_x [expr {min($last_x, $i + $relief_reach + 1)}]] \
+            [lindex $grid_y [expr {min($last_y, $j + $relief_reach + 1)}]]]
           break
         }
       }
@@ -61,7 +56,6 @@ for {set round 1} {$round <= $relief_rounds && $spine_overflow > 0} {incr round}
 }
 set channel [open $report_dir/10_relief.rpt w]
 puts $channel "spine overflow after each route: [join $relief_history {, }]"
-puts $channel "last reach: $reach gcells"
 close $channel
 
 proc route_in_detail {} {

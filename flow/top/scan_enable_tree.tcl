@@ -47,7 +47,8 @@ proc pin_center {pin} {
 proc tree_buffer {name master input points} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # a net may not share its instance's name in the Verilog netlist
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   set xs [lmap point $points {lindex $point 0}]

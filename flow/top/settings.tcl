@@ -124,7 +124,7 @@ set scan_out_reserve 10
 set final_hold_margin 6
 
 # local relief of the spine after the fresh global route: rounds, and gcells around each full one
-set relief_rounds 6
+set relief_rounds 3
 set relief_reach 1
 
 # detailed route
