@@ -49,6 +49,13 @@ set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggere
 # Their paths from apb_clk registers into clk are the synchronized crossings of the functional constraints, and are
 # left out of hold here. The chains' own crossings, through the lockup latches into scan inputs, stay timed.
 set_false_path -hold -from [all_registers -clock apb_clk -clock_pins] -to $clk_data_pins
+
+# clock gate enables
+# Every gate takes scan_en on its test enable, so with scan_en held high its latch holds 1 and the gated clock
+# follows the clock whatever the enable does. The enable pins carry nothing in this mode, and their hold checks,
+# such as those of the APB registers' gates from apb_clk, are left out.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICGx*"] -filter "name == ENA"]
+set_false_path -hold -to $gate_enables
 # apb_rst_n enters its clk synchronizer as in the functional mode, so it is bounded by its budget and one shift
 # period instead of timed against clk
 set_max_delay 12000 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_clocks clk]
