@@ -115,14 +115,13 @@ dict for {branch members} $branch_leaves {
   }
 }
 
-# Placement legalizes the new buffers. Timing repair leaves the tree alone, since scan_en is held in every mode.
+# Placement legalizes the new buffers. Timing repair never sees the tree, since scan_en is held in every mode.
+# The leaves and their enable nets are kept as built. The root and branch nets span up to the core's width, and
+# their slew on routed wires reached 414 ps at SS against 320, so electrical repair may buffer them like any net.
 foreach net [$block getNets] {
-  if {[string match scan_enable_* [$net getName]]} {
+  if {[string match scan_enable_leaf_*_out [$net getName]]} {
     $net setDoNotTouch 1
   }
-}
-foreach inst [list $root {*}[lmap name [dict keys $branch_leaves] {$block findInst scan_enable_branch_$name}]] {
-  $inst setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
   if {[string match scan_enable_leaf_* [$inst getName]]} {
