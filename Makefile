@@ -10,7 +10,7 @@ TOP_LAYOUT_DB ?= $(if $(wildcard tools/top.mk),build/vcu/layout/11_finish.odb)
 include tools/synth.mk
 include handoff.mk
 -include tools/bench.mk tools/tile.mk tools/top.mk tools/scan.mk tools/reset_x.mk tools/flat.mk tools/handoff.mk \
-	tools/handoff_check.mk
+	tools/handoff_check.mk tools/power.mk
 
 TILE_PLACED_DEF := build/vcu_tile/place.def
 TOP_PLACED_DEF := build/vcu/layout/6_place.def
