@@ -16,14 +16,12 @@ TILE_POWER_TILE_SIGNOFF ?= $(TILE_POWER_FROM)/signoff_tile_full
 TILE_POWER_TOP_SIGNOFF ?= $(TILE_POWER_FROM)/signoff_top_full
 TILE_POWER_SPEF ?= $(TILE_POWER_TILE_SIGNOFF)/parasitics/TT.spef
 
-# The sequential views are the tile sign-off's own copies, which drop the condition on the clock gates'
-# GCLK arcs, so that the power is computed from the same views as the sign-off figure.
 TILE_POWER_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TILE_POWER_LIBS := $(foreach vt,RVT LVT SLVT,\
 	$(TILE_POWER_NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
 	$(TILE_POWER_NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
 	$(TILE_POWER_NLDM)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-	$(TILE_POWER_TILE_SIGNOFF)/liberty$(TILE_POWER_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	$(TILE_POWER_NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
 	$(TILE_POWER_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
 TILE_POWER_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
