@@ -123,69 +123,64 @@ no connection of their own.
 The straps are not symmetric about the block's centre. In MY and R180 the M9 straps of VDD lie
 at x 18.8 + 21.6 k and those of VSS at x 8.0 + 21.6 k.
 
-The power below is at TT (0.70 V, 25 C) and its sign-off figure mixes two activity sources. The top
-cells and the SRAMs take the activity of the sustained workload of the top testbench
-(``vcu_tb +test=workload``, 4,980 ns from time 0 at the sign-off periods). The timing views of the
-tile carry no power, so run 41 counts each tile with the figure of the tile's own sign-off, whose
-activity is the edge-case run of the tile testbench (``vcu_tile_tb +test=edges``, run 40, 7,519 ns
-from time 0). Neither source includes glitches, because both runs are without cell delays.
+The power below is at TT (0.70 V, 25 C) from the release 1.1 sign-off run, and it mixes two
+activity sources. The top cells and the SRAMs take the activity of the sustained workload of the top
+testbench (``vcu_tb +test=workload``, 4,980 ns from time 0 at the sign-off periods). The timing views
+of the tile carry no power, so sign-off counts each tile with the figure of the tile's own sign-off,
+whose activity is the edge-case run of the tile testbench (``vcu_tile_tb +test=edges``, 7,519 ns from
+time 0). Neither source includes glitches, because both runs are without cell delays.
 
-The column "on the workload" replaces the tile's sign-off figure with the power of each tile on the
-workload of the top. It is the project's own analysis, not sign-off, made by
-``make tile-workload-power`` on the 1.0 build, and its figures will be refreshed on the 1.1 build.
+The column "on the workload" gives each tile the activity of the tile instances in the workload run
+of the top. It is the project's own analysis (``make tile-workload-power``), not sign-off.
 
-.. table:: Power at TT
+.. table:: Power at TT (release 1.1 sign-off run)
 
    ============================  ==========  ==========  ==========================================
-   part                          sign-off    on the      activity and source
+   part                          sign-off    on the      activity
                                              workload
    ============================  ==========  ==========  ==========================================
-   top cells (spine logic,       53.1 mW     53.1 mW     top workload, run 41
+   top cells (spine logic,       45.23 mW    45.23 mW    top workload
    clock tree, buffers)
-   eight SRAMs                   47.5 mW     47.5 mW     top workload, run 41, 31.5 mW from the view
-                                                         of the SRAM and the 2.0 mW a SRAM that the
-                                                         sign-off configuration adds
-   eight tiles                   73.4 mW     52.1 mW     sign-off: 9.18 mW a tile from run 40 on the
-                                                         tile testbench's edge cases; workload:
-                                                         6.51 mW a tile on average, from the
-                                                         project's own analysis
-   one block                     174.1 mW    152.7 mW    run 41, and run 41 with the tiles replaced
-   96 blocks                     16.7 W      14.7 W
+   eight SRAMs, from the view    31.51 mW    31.51 mW    top workload
+   eight tiles                   66.69 mW    49.17 mW    sign-off: tile testbench's edge cases,
+                                                         8.336 mW a tile; workload: 6.146 mW a tile
+                                                         on average
+   difference to the block                   -17.52 mW
    ============================  ==========  ==========  ==========================================
 
-On the workload each tile draws 29% less than its sign-off figure (6.51 against 9.18 mW), and the
-block 21.4 mW (12%) less. Run 41 reports the SRAMs and the tiles together as 120.9 mW of macro
-power.
+On the workload each tile draws 26% less than its sign-off figure, and the block 17.5 mW less. The
+top cells and the SRAM views are the sums of the top sign-off's instance power. That run stopped
+before its report, so the block total and the power that the sign-off configuration adds to each
+SRAM are not given here.
 
-The analysis simulates the workload run of the top testbench in the simulator, with the top in RTL
-and the routed tile netlist (``build/vcu_tile/final.v``) in all eight instances, and records the
-activity of every net of each tile over the whole run, the window of run 41. The activity each tile
-receives at its ports agrees with that of run 41 to within one toggle a pin. OpenROAD then
-computes each instance from the tile's routed DEF, the TT views and parasitics of run 40 and the
-port driver and load of the tile's sign-off (``BUFx4_ASAP7_75t_L``, 10 fF), with every net's
-activity given to the pins on it. The same setup gives run 40's 9.177 mW from run 40's own activity.
+The analysis simulates the workload run of the top testbench, with the top in RTL and the routed
+tile netlist (``build/vcu_tile/final.v``) in all eight instances, and records the activity of every
+net of each tile over the whole run. OpenROAD then computes each instance from the tile's routed
+DEF, the TT views and the TT parasitics of the tile sign-off and the tile's port driver and load
+(``BUFx4_ASAP7_75t_L``, 10 fF), with every net's activity given to the pins on it. The same setup
+gives the tile sign-off's 8.336 mW from the tile sign-off's own activity.
 
-.. table:: Tile power on the workload at TT (``make tile-workload-power``, 1.0 build)
+.. table:: Tile power on the workload at TT (release 1.1 sign-off run)
 
    ===========  =========  ==========  ========  =========
    instance     internal   switching   leakage   total
    ===========  =========  ==========  ========  =========
-   u_tile_0     4.255 mW   2.281 mW    0.033 mW  6.569 mW
-   u_tile_1     4.222 mW   2.253 mW    0.033 mW  6.508 mW
-   u_tile_2     4.222 mW   2.256 mW    0.033 mW  6.510 mW
-   u_tile_3     4.212 mW   2.247 mW    0.033 mW  6.492 mW
-   u_tile_4     4.218 mW   2.252 mW    0.033 mW  6.503 mW
-   u_tile_5     4.211 mW   2.247 mW    0.033 mW  6.491 mW
-   u_tile_6     4.209 mW   2.246 mW    0.033 mW  6.488 mW
-   u_tile_7     4.216 mW   2.254 mW    0.033 mW  6.503 mW
-   average                                       6.508 mW
+   u_tile_0     3.980 mW   2.193 mW    0.033 mW  6.206 mW
+   u_tile_1     3.947 mW   2.165 mW    0.033 mW  6.146 mW
+   u_tile_2     3.948 mW   2.168 mW    0.033 mW  6.149 mW
+   u_tile_3     3.938 mW   2.159 mW    0.033 mW  6.130 mW
+   u_tile_4     3.944 mW   2.164 mW    0.033 mW  6.142 mW
+   u_tile_5     3.937 mW   2.159 mW    0.033 mW  6.130 mW
+   u_tile_6     3.935 mW   2.158 mW    0.033 mW  6.126 mW
+   u_tile_7     3.942 mW   2.166 mW    0.033 mW  6.141 mW
+   average                                       6.146 mW
    ===========  =========  ==========  ========  =========
 
-All 79,768 connected cell pins of every instance were annotated from the simulation. The analysis
+All 79,781 connected cell pins of every instance were annotated from the simulation. The analysis
 fails when fewer than 95% are, when an input is missing or when the simulation does not pass. The
-four-state simulation leaves the tile's unreset registers unknown for the first 81 ns (1.6% of the
-window), which that time counts as neither high nor toggling, so the figures may read slightly low.
-The tiles' ports see the port conditions of the tile's sign-off, not the top's own drivers and wires.
+four-state simulation leaves some of the tile's unreset registers unknown for up to 178 ns (3.6% of
+the window), which counts as neither high nor toggling, so the figures may read slightly low. The
+tiles' ports see the port conditions of the tile's sign-off, not the top's own drivers and wires.
 
 Static IR drop is limited to 3% a rail for the block, of which the top takes 2.5% and the tile
 0.5%. Sign-off fed each rail over every M9 strap along its whole length (60 pin shapes of VDD,
