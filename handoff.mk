@@ -2,17 +2,26 @@ TILE_BUILD ?= build/vcu_tile
 TOP_BUILD ?= build/vcu
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
+HANDOFF_SIGNOFF_TILE ?= build/signoff_tile_full
+HANDOFF_SIGNOFF_TOP ?= build/signoff_top_full
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
 
 # A file of the finished build enters the hand-off through a stamp of its content, rewritten only when the
-# content changes. The layout's rules are never asked for it, so a build that is not finished fails here
-# and is not rebuilt.
+# content changes. Neither the layout's rules nor sign-off are asked for it, so a build that is not finished
+# and signed off fails here and is not rebuilt.
 handoff_input = $(patsubst /%,$(HANDOFF_WORK)/inputs/%.sum,$(abspath $(1)))
 
 $(HANDOFF_WORK)/inputs/%.sum: FORCE
-	@test -f /$* || { echo "hand-off input /$* is missing: make tile-final tile-abstract top-final first"; exit 1; }
+	@test -f /$* || { echo "hand-off input /$* is missing: run make signoff first, which finishes both levels" \
+		"and signs them off"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum /$* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The parasitics handed off are sign-off's own extraction of each corner, from which the views are written
+# too. $(1) is the sign-off run folder and $(2) the corner.
+signoff_spef = $(1)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2)))).spef
 
 HANDOFF_FILES :=
 
@@ -28,12 +37,14 @@ endef
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/final.gds,vcu_tile.gds))
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/abstract/vcu_tile.lef,vcu_tile.lef))
 $(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/final.v,vcu_tile.v))
-$(eval $(call handoff_file,vcu_tile,$(TILE_BUILD)/final.spef,vcu_tile.spef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,vcu_tile,\
+	$(call signoff_spef,$(HANDOFF_SIGNOFF_TILE),$(corner)),vcu_tile_$(corner).spef)))
 
 # top, whose LEF is written with its views
 $(eval $(call handoff_file,vcu,$(TOP_BUILD)/layout/final.gds,vcu.gds))
 $(eval $(call handoff_file,vcu,$(TOP_BUILD)/layout/final.v,vcu.v))
-$(eval $(call handoff_file,vcu,$(TOP_BUILD)/layout/final.spef,vcu.spef))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,vcu,\
+	$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(corner)),vcu_$(corner).spef)))
 
 # The views, the constraints, their timing check and the manifests come from the tools' rules. Without
 # them there is no rule for the manifests, and the hand-off stops.

@@ -40,6 +40,44 @@ def read_slacks(path):
     return slacks
 
 
+# Sign-off lists the worst path at each endpoint with its startpoint, so an input's paths show only where
+# one of them is the worst at its endpoint. Its figures are therefore an upper bound for each input, and a
+# view that reads more slack than that is more optimistic than sign-off.
+def read_signoff(path):
+    if not path.exists():
+        raise CheckError(f"{path} is missing")
+    directions = {}
+    rows = []
+    ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("\t")
+        if words[0] == "port" and len(words) >= 6:
+            if words[5] != "1":
+                directions[words[1]] = words[2]
+        elif words[0] == "slack":
+            if len(words) != 7 or words[1] not in ("max", "min"):
+                raise CheckError(f"{path} line {number} is not a slack: {line!r}")
+            try:
+                slack = float(words[4]) * 1000.0
+            except ValueError:
+                raise CheckError(f"{path} line {number} has no slack: {line!r}") from None
+            rows.append((words[1], words[3] == "1", slack, words[5], words[6]))
+        elif words[0] == "end":
+            ended = True
+    if not ended or not rows or not directions:
+        raise CheckError(f"{path} is incomplete: no end, slack or port lines")
+    slacks = {}
+    for side, at_port, slack, endpoint, startpoint in rows:
+        column = 1 if side == "max" else 2
+        ports = [startpoint] if directions.get(startpoint) == "input" else []
+        if at_port and directions.get(endpoint) == "output":
+            ports.append(endpoint)
+        for port in ports:
+            row = slacks.setdefault(port, [directions[port], None, None])
+            row[column] = slack if row[column] is None else min(row[column], slack)
+    return {port: tuple(row) for port, row in slacks.items()}
+
+
 def worst(slacks):
     found = {}
     for direction, setup, hold in slacks.values():
@@ -206,6 +244,39 @@ def sdc_settings(path):
     return periods, float(loads[0])
 
 
+def signoff_difference(level, stem, model, signoff, arguments, rows, notes, failures):
+    views = worst(model)
+    expected = worst(signoff)
+    for key in GROUPS:
+        group = f"{key[0][:3]} {key[1]}"
+        if key not in expected:
+            shown = f"{views[key]:>10.1f}" if key in views else f"{'none':>10}"
+            rows.append(f"{stem:<12}{group:<20}{shown}{'none':>10}")
+            notes.append(f"{stem} sign-off: no {' '.join(key)} path of a port is the worst at its endpoint")
+            continue
+        if key not in views:
+            rows.append(f"{stem:<12}{group:<20}{'none':>10}{expected[key]:>10.1f}")
+            failures.append(f"{level} {stem} Liberty: {' '.join(key)} untimed, sign-off reads {expected[key]:.1f} ps")
+            continue
+        difference = views[key] - expected[key]
+        verdict = "FAIL" if difference > arguments.signoff_tolerance else ""
+        rows.append(f"{stem:<12}{group:<20}{views[key]:>10.1f}{expected[key]:>10.1f}{difference:>+12.1f}  {verdict}".rstrip())
+        if verdict:
+            failures.append(f"{level} {stem} Liberty: worst {' '.join(key)} {views[key]:.1f} ps against sign-off's "
+                            f"{expected[key]:.1f} ps, more optimistic by over {arguments.signoff_tolerance:g} ps")
+
+    # single ports are reported but do not fail, since the top's apb_rst_n bound cannot be carried by Liberty
+    largest = (float("-inf"), "")
+    for port, (direction, *values) in model.items():
+        if port not in signoff:
+            continue
+        for side, found, bound in zip(("setup", "hold"), values, signoff[port][1:]):
+            if found is not None and bound is not None and found - bound > largest[0]:
+                largest = (found - bound, f"{port} {side} {found:.1f} against {bound:.1f}")
+    if largest[1]:
+        notes.append(f"{stem} Liberty: most optimistic port against sign-off {largest[0]:+.1f} ps ({largest[1]})")
+
+
 def figures(found):
     return "".join(f"{found[key]:>10.1f}" if key in found else f"{'none':>10}" for key in GROUPS)
 
@@ -213,7 +284,7 @@ def figures(found):
 # Worst slacks of the netlist must match sign-off's within the tolerance. The router's timer drives an input
 # port through its driving cell a few picoseconds apart from sign-off's timer (6 ps on the top's apb_psel),
 # so single ports are held to a looser bound, which a wrong budget or clock arrival still exceeds.
-def check_set(level, stem, arguments, lines, notes, failures):
+def check_set(level, stem, arguments, lines, rows, notes, failures):
     reference = read_slacks(arguments.work / level / f"{stem}_reference.tsv")
     netlist = read_slacks(arguments.work / level / f"{stem}_netlist.tsv")
     model = read_slacks(arguments.work / level / f"{stem}_model.tsv")
@@ -255,6 +326,10 @@ def check_set(level, stem, arguments, lines, notes, failures):
                      f"{found['arc'][0]:.1f} ps ({found['arc'][1]})")
     failures.extend(f"{level} {stem} Liberty: {problem}" for problem in problems)
 
+    mode, corner = stem.split("_")
+    signoff = read_signoff(arguments.signoff[level] / "timing" / mode / corner.upper() / "sta.tsv")
+    signoff_difference(level, stem, model, signoff, arguments, rows, notes, failures)
+
 
 def main():
     parser = argparse.ArgumentParser(description="hold the hand-off constraints and views against sign-off")
@@ -264,22 +339,33 @@ def main():
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--tolerance", type=float, default=1.0, help="worst slacks against sign-off, ps")
     parser.add_argument("--port-tolerance", type=float, default=10.0, help="single ports against sign-off, ps")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=RUN",
+                        help="folder of a level's full sign-off run")
+    parser.add_argument("--signoff-tolerance", type=float, default=1.0,
+                        help="how much more slack the views may read than sign-off, ps")
     arguments = parser.parse_args()
+    runs = dict(entry.partition("=")[::2] for entry in arguments.signoff)
+    if sorted(runs) != sorted(LEVELS) or not all(runs.values()):
+        parser.error(f"--signoff must name the run of each of {', '.join(LEVELS)}")
+    arguments.signoff = {level: Path(run) for level, run in runs.items()}
 
     failures = []
     lines = []
     header = f"{'worst port slack, ps':<32}" + "".join(f"{direction[:3] + ' ' + side:>10}"
                                                         for direction, side in GROUPS)
+    against = (f"{'views against sign-off, ps':<32}{'views':>10}{'sign-off':>10}{'difference':>12}  "
+               f"(fails over +{arguments.signoff_tolerance:g} ps)")
     for level in LEVELS:
         lines += [level, "", header]
+        rows = []
         notes = []
         for mode in MODES:
             for corner in CORNERS:
                 try:
-                    check_set(level, f"{mode}_{corner}", arguments, lines, notes, failures)
+                    check_set(level, f"{mode}_{corner}", arguments, lines, rows, notes, failures)
                 except CheckError as error:
                     failures.append(f"{level} {mode}_{corner}: {error}")
-        lines += [""] + notes + [""]
+        lines += ["", against] + rows + [""] + notes + [""]
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append(f"{'FAIL' if failures else 'PASS'} hand-off timing: {len(failures)} problems")
     arguments.report.parent.mkdir(parents=True, exist_ok=True)

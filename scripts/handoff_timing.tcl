@@ -9,6 +9,7 @@ set netlist $::env(HANDOFF_NETLIST)
 set model [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file join [file dirname [info script]] port_slacks.tcl]
+source [file join [file dirname [info script]] handoff_spef.tcl]
 
 # libraries
 suppress_message STA 1212
@@ -53,7 +54,7 @@ if {$model ne ""} {
   }
   read_verilog $netlist
   link_design $level
-  read_spef $::env(HANDOFF_SPEF)
+  read_signoff_spef $::env(HANDOFF_SPEF)
 }
 
 # constraints, with markers around them for the check of the log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source scripts/handoff_spef.tcl
 
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set mode $::env(SIGNOFF_MODE)
@@ -9,7 +10,7 @@ set view vcu_tile_${mode}_[string tolower $corner]
 
 read_libraries [list $corner]
 read_db [file join $build_dir 12_finish.odb]
-read_spef [file join $build_dir final.spef]
+read_signoff_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 
 # The views are written without the input driver, which the model would count into every arc, so the

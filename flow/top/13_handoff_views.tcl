@@ -1,4 +1,5 @@
 source flow/top/common.tcl
+source scripts/handoff_spef.tcl
 
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set mode $::env(SIGNOFF_MODE)
@@ -9,7 +10,7 @@ set view vcu_${mode}_[string tolower $corner]
 
 read_timing_views [list $corner]
 read_db $result_dir/11_finish.odb
-read_spef $result_dir/final.spef
+read_signoff_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 unset scan_out_reserve
 
