@@ -375,13 +375,70 @@ into ``u_tile_3``, with +7.5 ps at SS. The worst output has +50.2 ps of setup at
 Hand-off set
 ------------
 
-``make handoff`` builds the set in ``build/handoff`` from a finished build, with both levels
-routed and the tile's views written, and fails when an input is missing. Each level gets its
-layout, abstract, netlist and parasitics once, and a Liberty view and constraints for each mode
-at each corner, 16 files a level. Before it writes the manifests, ``make handoff`` times each
-level in each mode and corner from the set's netlist with its parasitics and from its Liberty
-view, both under the set's constraints. The worst port slacks of the netlist must come within
-1 ps of those under the project's own constraints on the routed layout.
+``make handoff`` builds the set in ``build/handoff`` from a finished and signed-off build. Both
+levels must be routed, the tile's views written and both full sign-off runs present
+(``build/signoff_tile_full`` and ``build/signoff_top_full``, as left by ``make signoff``). A
+missing input, sign-off's parasitics and timing among them, stops it with the name of the file.
+Each level gets its layout, abstract and netlist once, its parasitics for each corner, and a
+Liberty view and constraints for each mode at each corner, 18 files a level.
+
+The parasitics of the set are sign-off's own extraction, and the Liberty views are written from
+the same files, so that views and SPEF agree with each other and with the timing that signed the
+layout off. The flow's extraction (``final.spef``) is not used by the hand-off.
+
+.. table:: Extraction behind the views and SPEF of each corner
+
+   ======  ===================================================  ==============================
+   corner  extraction, in each level's sign-off run             files of the set
+   ======  ===================================================  ==============================
+   ss      ``parasitics/SS.spef``                               ``LEVEL_ss.spef``,
+                                                                ``LEVEL_func_ss.lib``,
+                                                                ``LEVEL_shift_ss.lib``
+   tt      ``parasitics/TT.spef``                               ``LEVEL_tt.spef``,
+                                                                ``LEVEL_func_tt.lib``,
+                                                                ``LEVEL_shift_tt.lib``
+   ff      ``parasitics/FF.spef``                               ``LEVEL_ff.spef``,
+                                                                ``LEVEL_func_ff.lib``,
+                                                                ``LEVEL_shift_ff.lib``
+   ======  ===================================================  ==============================
+
+The kit has one set of RC rules, so sign-off extracts the same parasitics at every corner and the
+three SPEF files of a level are identical. The top's views time the tiles with the tile's views
+of the flow at the same corner, as sign-off of the top does.
+
+Before it writes the manifests, ``make handoff`` times each level in each mode and corner from
+the set's netlist with its parasitics and from its Liberty view, both under the set's
+constraints, and writes ``build/handoff_work/timing.rpt``. Two comparisons must pass:
+
+* The worst port slacks of the netlist must come within 1 ps of those under the project's own
+  constraints on the routed layout with the same parasitics.
+* For each mode, corner and port group (input setup, input hold, output setup, output hold), the
+  worst slack of the Liberty view must not exceed the one that sign-off reported for that group
+  by more than 1 ps.
+
+Sign-off lists the worst path at each endpoint with its startpoint, and its figure for a group is
+the worst of the port paths among those. An output's paths end at the port and are all seen. An
+input whose paths are nowhere the worst at their endpoints does not appear, so sign-off's figure
+for an input group is an upper bound, and a view that reads more than it is certainly more
+optimistic than sign-off. The report also names, for each mode and corner, the single port whose
+view slack exceeds its sign-off figure the most. Single ports do not fail the check.
+
+On the build of release 1.0, the netlist with sign-off's SPEF reads sign-off's worst slack of
+every group to within 0.4 ps, and the tile's views read at most 0.3 ps more than sign-off. The
+top's views still read more slack than sign-off in two groups. The netlist does not, so the
+difference lies in the Liberty model and no change of parasitics removes it. ``make handoff``
+therefore stops at the 1 ps tolerance on that build.
+
+.. table:: Top's views above sign-off, build of release 1.0
+
+   ===========  ============  ====================  =============
+   group        mode          corner                views less
+                                                    sign-off
+   ===========  ============  ====================  =============
+   input setup  ``func``      ss                    +1.2 ps
+   output hold  both          ss, tt, ff            +1.7, +1.4,
+                                                    +1.5 ps
+   ===========  ============  ====================  =============
 
 .. table:: Files of each level, in ``build/handoff/vcu`` and ``build/handoff/vcu_tile``
 
@@ -391,8 +448,8 @@ view, both under the set's constraints. The worst port slacks of the netlist mus
    ``LEVEL.gds``                    layout (the top's with the tiles and cells merged in)
    ``LEVEL.lef``                    abstract
    ``LEVEL.v``                      routed netlist
-   ``LEVEL.spef``                   parasitics of the routed layout, one set for every corner,
-                                    since the kit has one set of RC rules
+   ``LEVEL_CORNER.spef``            parasitics of the routed layout, sign-off's extraction of
+                                    that corner
    ``LEVEL_func_CORNER.lib``        timing view in ``func`` mode with ``scan_en`` low
    ``LEVEL_shift_CORNER.lib``       timing view in ``shift`` mode, both clocks at 10 ns with
                                     ``scan_en`` high
@@ -504,8 +561,10 @@ Caveats
   ``/opt/signoff/sdc.tcl`` for the mean clock arrival. The constraints of the hand-off set do
   not.
 * The top's Liberty views cannot carry the bound of ``apb_rst_n`` into ``clk``, which ignores
-  clock latency, so they give that input 360 ps (SS) to 220 ps (FF) more setup slack than the
-  netlist (release build, ``make handoff`` timing report).
-* The SPEF of the set is the flow's extraction, from which the views were written. The sign-off
-  command extracts its own, on which the top's worst port path (``scan_in[38]`` into
-  ``u_tile_3``) reads +7.5 ps (run 41) against +12.1 ps on the flow's.
+  clock latency, so in ``func`` mode they give that input 361 ps (ss), 272 ps (tt) and 221 ps (ff)
+  more setup slack than sign-off. An integrator who times the block from its views must time
+  ``apb_rst_n`` from the netlist and SPEF instead, or take that margin off its budget.
+* The top's views read up to 1.2 ps more input setup slack and 1.7 ps more output hold slack than
+  sign-off (table above). A margin of 2 ps on those groups covers them.
+* Up to release 1.0 the views and SPEF came from the flow's extraction, on which the top's worst
+  port path (``scan_in[38]`` into ``u_tile_3``) read +12.1 ps against sign-off's +7.5 ps (run 41).
