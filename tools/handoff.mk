@@ -4,7 +4,6 @@ export FLOW_HOME
 HANDOFF_THREADS ?= 2
 HANDOFF_TOLERANCE ?= 1.0
 HANDOFF_PORT_TOLERANCE ?= 10.0
-HANDOFF_SIGNOFF_TOLERANCE ?= 1.0
 HANDOFF_TIMING := $(HANDOFF_WORK)/timing
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
@@ -128,7 +127,7 @@ $(HANDOFF_WORK)/timing.rpt: scripts/check_handoff_timing.py $(HANDOFF_SLACKS) $(
 	python3 scripts/check_handoff_timing.py --handoff $(HANDOFF) --work $(HANDOFF_TIMING) --logs $(HANDOFF_LOGS) \
 		--signoff vcu_tile=$(HANDOFF_SIGNOFF_TILE) --signoff vcu=$(HANDOFF_SIGNOFF_TOP) \
 		--tolerance $(HANDOFF_TOLERANCE) --port-tolerance $(HANDOFF_PORT_TOLERANCE) \
-		--signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE) --report $@
+		--view-margin $(HANDOFF_VIEW_MARGIN) --report $@
 
 # the manifest names every file with its checksum, the commit, the tools and the sign-off runs of this build
 $(HANDOFF)/manifest.txt $(HANDOFF)/manifest.sha256 &: tools/handoff_manifest.py $(HANDOFF_FILES) \
