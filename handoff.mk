@@ -7,6 +7,10 @@ HANDOFF_SIGNOFF_TOP ?= build/signoff_top_full
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
+# The margin, in ps, that an integrator takes off every port slack of the views. With it the views must
+# read no more slack than sign-off in any port group.
+HANDOFF_VIEW_MARGIN ?= 0
+
 # A file of the finished build enters the hand-off through a stamp of its content, rewritten only when the
 # content changes. Neither the layout's rules nor sign-off are asked for it, so a build that is not finished
 # and signed off fails here and is not rebuilt.

@@ -244,26 +244,30 @@ def sdc_settings(path):
     return periods, float(loads[0])
 
 
+# The views are held to sign-off after the margin that the hand-off states for them is taken off, and must
+# read no more slack than sign-off in any port group.
 def signoff_difference(level, stem, model, signoff, arguments, rows, notes, failures):
+    margin = arguments.view_margin
     views = worst(model)
     expected = worst(signoff)
     for key in GROUPS:
         group = f"{key[0][:3]} {key[1]}"
         if key not in expected:
-            shown = f"{views[key]:>10.1f}" if key in views else f"{'none':>10}"
+            shown = f"{views[key]:>10.1f}{views[key] - margin:>10.1f}" if key in views else f"{'none':>10}{'none':>10}"
             rows.append(f"{stem:<12}{group:<20}{shown}{'none':>10}")
             notes.append(f"{stem} sign-off: no {' '.join(key)} path of a port is the worst at its endpoint")
             continue
         if key not in views:
-            rows.append(f"{stem:<12}{group:<20}{'none':>10}{expected[key]:>10.1f}")
+            rows.append(f"{stem:<12}{group:<20}{'none':>10}{'none':>10}{expected[key]:>10.1f}")
             failures.append(f"{level} {stem} Liberty: {' '.join(key)} untimed, sign-off reads {expected[key]:.1f} ps")
             continue
-        difference = views[key] - expected[key]
-        verdict = "FAIL" if difference > arguments.signoff_tolerance else ""
-        rows.append(f"{stem:<12}{group:<20}{views[key]:>10.1f}{expected[key]:>10.1f}{difference:>+12.1f}  {verdict}".rstrip())
+        difference = round(views[key] - margin - expected[key], 1)
+        verdict = "FAIL" if difference > 0 else ""
+        rows.append(f"{stem:<12}{group:<20}{views[key]:>10.1f}{views[key] - margin:>10.1f}{expected[key]:>10.1f}"
+                    f"{difference:>+12.1f}  {verdict}".rstrip())
         if verdict:
-            failures.append(f"{level} {stem} Liberty: worst {' '.join(key)} {views[key]:.1f} ps against sign-off's "
-                            f"{expected[key]:.1f} ps, more optimistic by over {arguments.signoff_tolerance:g} ps")
+            failures.append(f"{level} {stem} Liberty: worst {' '.join(key)} {views[key]:.1f} ps less the "
+                            f"{margin:g} ps margin is {difference:+.1f} ps above sign-off's {expected[key]:.1f} ps")
 
     # single ports are reported but do not fail, since the top's apb_rst_n bound cannot be carried by Liberty
     largest = (float("-inf"), "")
@@ -341,8 +345,8 @@ def main():
     parser.add_argument("--port-tolerance", type=float, default=10.0, help="single ports against sign-off, ps")
     parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=RUN",
                         help="folder of a level's full sign-off run")
-    parser.add_argument("--signoff-tolerance", type=float, default=1.0,
-                        help="how much more slack the views may read than sign-off, ps")
+    parser.add_argument("--view-margin", type=float, required=True,
+                        help="margin taken off every port slack of the views, ps")
     arguments = parser.parse_args()
     runs = dict(entry.partition("=")[::2] for entry in arguments.signoff)
     if sorted(runs) != sorted(LEVELS) or not all(runs.values()):
@@ -353,8 +357,8 @@ def main():
     lines = []
     header = f"{'worst port slack, ps':<32}" + "".join(f"{direction[:3] + ' ' + side:>10}"
                                                         for direction, side in GROUPS)
-    against = (f"{'views against sign-off, ps':<32}{'views':>10}{'sign-off':>10}{'difference':>12}  "
-               f"(fails over +{arguments.signoff_tolerance:g} ps)")
+    against = (f"{'views against sign-off, ps':<32}{'views':>10}{'less ' + format(arguments.view_margin, 'g'):>10}"
+               f"{'sign-off':>10}{'difference':>12}  (fails above 0)")
     for level in LEVELS:
         lines += [level, "", header]
         rows = []
@@ -367,7 +371,8 @@ def main():
                     failures.append(f"{level} {mode}_{corner}: {error}")
         lines += ["", against] + rows + [""] + notes + [""]
     lines += [f"FAIL {failure}" for failure in failures]
-    lines.append(f"{'FAIL' if failures else 'PASS'} hand-off timing: {len(failures)} problems")
+    lines.append(f"{'FAIL' if failures else 'PASS'} hand-off timing: {len(failures)} problems, views held to sign-off "
+                 f"with a margin of {arguments.view_margin:g} ps")
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     arguments.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
