@@ -78,7 +78,7 @@ set sync_first_stage_pattern *sync*.stage1*
 # scan_en tree: a bin of 30 um holds about 200 enables in the densest parts of the spine
 set scan_enable_bin 30.0
 set scan_enable_leaf_pins 48
-set scan_enable_branches 8
+set scan_enable_branches 16
 set scan_enable_root_buffer BUFx16f_ASAP7_75t_R
 set scan_enable_branch_buffer BUFx12f_ASAP7_75t_R
 set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_R
