@@ -44,34 +44,42 @@ root and branch nets, which the tree kept from repair::
    fail slew/shift/SS: 107 pins over; worst scan_enable_branch_7/A 0.4141 ns (at most 0.32)
 
 Attempt 3 (14fea3b) leaves the root and branch nets to electrical repair and keeps only the leaves
-as built.
+as built. Its clean ``make signoff`` from a fresh clone gave SIGNOFF PASS for the tile and failed the
+top on slew alone, at the far ends of branch nets that repair had judged on estimated wires::
+
+   fail slew/func/SS: 19 pins over; worst scan_enable_leaf_437/A 0.3831 ns (at most 0.32)
+
+The top's sign-off in that run read setup +10.0 ps at SS and hold +5.6 ps at FF, and every other
+check of it that ran passed. Commit a484ae9 halves each branch's span with sixteen branches;
+the top's flow and sign-off's electrical, parasitics, slack and power checks on it (run 47) all
+passed, with setup +14.7 ps at SS and hold +5.0 ps at FF. No full sign-off of that commit has run.
 
 Results
 -------
 
 Own cells of the top by class, from ``make cell-classes`` on the routed top and sign-off's power at
-TT on the top testbench's workload. Release 1.0 is the clean run of 470128d; release 1.1 is
-attempt 2 (b899808), whose placement and routing differ from attempt 3 only in the scan_en root
-and branch nets.
+TT on the top testbench's workload. Release 1.0 is the clean run of 470128d; release 1.1 is the
+clean run of attempt 3 (14fea3b, run 46).
 
 .. table:: Own cells of the top (cells, area um2, power mW)
 
    ================================  ======================  ======================
-   class                             release 1.0             release 1.1, attempt 2
+   class                             release 1.0             release 1.1, run 46
    ================================  ======================  ======================
-   flip-flops, latches, clock gates  20,642 / 7,736 / 24.9   20,807 / 7,884 / 18.1
-   repeaters (rebuffer*)             23,525 / 2,598 / 10.3   18,161 / 2,184 / 10.7
+   flip-flops, latches, clock gates  20,642 / 7,736 / 24.9   20,807 / 7,877 / 18.0
+   repeaters (rebuffer*)             23,525 / 2,598 / 10.3   18,043 / 2,141 / 10.6
    clock tree buffers                1,482 / 201 / 9.8       1,123 / 180 / 8.4
-   port buffers                      1,080 / 191 / 3.0       1,292 / 206 / 3.2
-   hold cells (HB1 to HB4)           16,392 / 1,006 / 2.0    11,303 / 700 / 1.7
-   other repair buffers              496 / 46 / 0.4          1,102 / 142 / 0.3
-   other logic                       41,275 / 3,926 / 2.8    41,333 / 3,950 / 2.8
-   all own cells                     104,892 / 15,703 / 53.1 95,121 / 15,246 / 45.2
+   port buffers                      1,080 / 191 / 3.0       1,281 / 200 / 3.2
+   hold cells (HB1 to HB4)           16,392 / 1,006 / 2.0    11,546 / 713 / 1.7
+   other repair buffers              496 / 46 / 0.4          1,125 / 137 / 0.3
+   other logic                       41,275 / 3,926 / 2.8    41,328 / 3,945 / 2.7
+   all own cells                     104,892 / 15,703 / 53.1 95,253 / 15,193 / 44.9
    ================================  ======================  ======================
 
-The clk tree of attempt 2 has 1,094 buffers in 12 levels for 20,416 register clock pins and 330
+The block's power at TT is 159.1 mW against 174.1 mW at release 1.0: the top's own cells 44.9 mW,
+the SRAMs 47.5 mW and the tiles 66.7 mW as sign-off counts them. The clk tree of run 46 has 1,094 buffers in 12 levels for 20,416 register clock pins and 330
 clock gates, and spends 9.6 mW with its gates (1.0: 1,482 buffers, 9.8 mW without gates). The
-scan_en tree has 486 buffers (1.0: 6,119) for 20,804 enables. The tile's own sign-off power fell
+scan_en tree has 507 buffers (1.0: 6,119) for 20,804 enables. The tile's own sign-off power fell
 from 9.18 to 8.34 mW a tile on its own bench.
 
 The repeaters did not fall as far as their class of 1.0 suggested. 14,847 of them lie on nets that
@@ -88,8 +96,8 @@ D, SE and enable pins (4,509 in 2,263 chains) and at buffers and inverters (4,35
    1          8d4228a  +10.7 ps    +5.3 ps    15,245.2  8, 7, 9, 9, 9, 24,  0        gatesim, parasitics, shift
                                                         60                           hold failed
    2          b899808  +10.4 ps    +6.2 ps    15,245.6  8, 7, 9, 8          0        slew, shift hold failed
-   3          14fea3b  +10.7 ps    +5.4 ps    see the   8, 6, 9, 5          0        see the release run
-                                              release
+   3          14fea3b  +10.7 ps    +5.4 ps    15,192.9  8, 6, 9, 5          0        slew at 19 leaf inputs
+                                                                                             failed (runs 45, 46)
    =========  =======  ==========  =========  ========  ==================  =======  ==========================
 
 Setup and hold are the flow's figures at the end of the top's flow, at SS and FF. Router is the

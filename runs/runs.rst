@@ -482,6 +482,61 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      -
      - Release 1.0
+   * - 43
+     - 8d4228a
+     - vcu
+     - clean make signoff, release 1.1 attempt 1; SIGNOFF FAIL (gatesim, parasitics of 486 scan_en nets, shift hold)
+     - +10.7 flow
+     - 0
+     - +5.3 flow
+     - 60 (relief 8, 7, 9, 9, 9, 24, 60)
+     - 0
+     - 15,245.2
+     - Release 1.1: power and area recovery of the top
+   * - 44
+     - b899808
+     - vcu
+     - clean make signoff, attempt 2; SIGNOFF FAIL (slew at 107 scan_en tree pins, shift hold -113.6 ps at a clock gate enable)
+     - +10.4 flow
+     - 0
+     - +6.2 flow
+     - 8 (8, 7, 9, 8)
+     - 0
+     - 15,245.6
+     - Release 1.1: power and area recovery of the top
+   * - 45
+     - 14fea3b
+     - vcu_tile
+     - clean make signoff of release 1.1, attempt 3; SIGNOFF PASS
+     - met
+     - 0
+     - met
+     -
+     - 0
+     - 3,196.6
+     - Release 1.1: power and area recovery of the top
+   * - 46
+     - 14fea3b
+     - vcu
+     - same run; SIGNOFF FAIL on slew alone (19 scan_en leaf inputs, worst 383 ps at SS); power 159.1 mW
+     - +10.0 sign-off
+     - 0
+     - +5.6 sign-off
+     - 5 (8, 6, 9, 5)
+     - 0
+     - 15,192.9
+     - Release 1.1: power and area recovery of the top
+   * - 47
+     - a484ae9
+     - vcu
+     - top flow and sign-off's electrical, parasitics, slack and power checks only, sixteen scan_en branches; all four pass
+     - +14.7 sign-off
+     - 0
+     - +5.0 sign-off
+     - 7 (13, 5, 4, 7)
+     - 0
+     -
+     - Release 1.1: power and area recovery of the top
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
