@@ -139,19 +139,20 @@ of the top. It is the project's own analysis (``make tile-workload-power``), not
    part                          sign-off    on the      activity
                                              workload
    ============================  ==========  ==========  ==========================================
-   top cells (spine logic,       45.23 mW    45.23 mW    top workload
+   top cells (spine logic,       44.94 mW    44.94 mW    top workload
    clock tree, buffers)
    eight SRAMs, from the view    31.51 mW    31.51 mW    top workload
+   eight SRAMs, added            16.00 mW    16.00 mW    2.0 mW each, the sign-off configuration's
    eight tiles                   66.69 mW    49.17 mW    sign-off: tile testbench's edge cases,
                                                          8.336 mW a tile; workload: 6.146 mW a tile
                                                          on average
-   difference to the block                   -17.52 mW
+   block                         159.14 mW   141.62 mW
    ============================  ==========  ==========  ==========================================
 
 On the workload each tile draws 26% less than its sign-off figure, and the block 17.5 mW less. The
-top cells and the SRAM views are the sums of the top sign-off's instance power. That run stopped
-before its report, so the block total and the power that the sign-off configuration adds to each
-SRAM are not given here.
+top cells and the SRAM views are the sums of the top sign-off's instance power in the clean run of
+14fea3b (run 46). The tiles on the workload were computed on the routed tile of b899808, which is
+the same tile as that of 14fea3b, since no tile input changed between them.
 
 The analysis simulates the workload run of the top testbench, with the top in RTL and the routed
 tile netlist (``build/vcu_tile/final.v``) in all eight instances, and records the activity of every
