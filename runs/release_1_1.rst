@@ -107,6 +107,17 @@ attempt.
 Open
 ----
 
+The own checks of the clean run of 14fea3b passed except the top's scan check. Every chain shifted
+with 0 errors at every probed flop, but the check compares the flops' order with the placement
+stage's chain list, and the chains are reordered after the clock tree::
+
+   scan check of vcu failed on chains 0, 1, 2, 3, 4, 5, 6, 7
+       0   2559       0        1     201      0   2559  1292  FAIL
+
+The reordered list that the clock tree stage writes holds only the part of each chain after its
+lockup latch (2,538 of 2,560 rows of chain 3), so the check cannot take it until that stage writes
+the whole chain.
+
 The top's cell area stays over its goal and is listed in ``signoff/pending``: one layout attempt
 went at the repeaters through the scan enable tree and the chain order, and none yet at the
 functional repeaters of the spine. The spine's global route ends with a few tracks of overflow after
