@@ -149,8 +149,18 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
     set previous_leaf [dict get $leaf_of $flop]
   }
+  # the listing holds the whole chain in 5_scan_chains.txt's form: the part ahead of the last lockup latch
+  # as it stands, each latch on the position of the flop after it, then the reordered part
+  set position 0
+  foreach element [lrange $chain 0 [expr {$start - 1}]] {
+    if {[string match scan_lockup_* [$element getName]]} {
+      puts $listing "$index $position [$element getName] lockup [[[$element findITerm CLK] getNet] getName]"
+    } else {
+      puts $listing "$index $position [plain_name $element] [[dict get $leaf_of $element] getName]"
+      incr position
+    }
+  }
   set previous_leaf ""
-  set position $start
   foreach flop $order {
     set pin [$flop findITerm SI]
     if {[$pin getNet] ne $previous} {
