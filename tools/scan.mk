@@ -11,7 +11,8 @@ SCAN_TILE_NETLIST ?= $(firstword $(wildcard build/vcu_tile/final.v) build/vcu_ti
 SCAN_TILE_CHAINS ?= build/vcu_tile/scan_chains.txt
 # the routed top once it exists, else the placed one
 SCAN_TOP_DB ?= $(firstword $(wildcard build/vcu/layout/11_finish.odb) build/vcu/layout/6_place.odb)
-SCAN_TOP_CHAINS ?= build/vcu/reports/5_scan_chains.txt
+# the chains as the clock tree stage reordered them
+SCAN_TOP_CHAINS ?= build/vcu/reports/8_scan_chains.txt
 # left empty, the netlist is written from a copy of SCAN_TOP_DB
 SCAN_TOP_NETLIST ?=
 
