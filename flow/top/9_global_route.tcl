@@ -27,6 +27,39 @@ if {[llength $scan_repeaters] > 0} {
   remove_buffers {*}$scan_repeaters
   estimate_parasitics -global_routing
 }
+
+# registers back to the smallest size
+# Placement's repair sizes all cells together and leaves thousands of scan flops at x2 to x4, each with more
+# than 100 ps of setup slack on its own paths at the finish. Each goes back to x1 where its output and data
+# input keep this much setup slack and its output the hold margin. The repairs below mend the slews of the
+# weaker outputs and the skew that the smaller clock pins bring.
+set register_slack 20
+set db [ord::get_db]
+set block [ord::get_db_block]
+set smallest 0
+set smallest_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^SDFHx[234]_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[get_property [get_pins $name/QN] slack_max] * 1e12 < $register_slack} {
+    continue
+  }
+  set small [$db findMaster SDFHx1_ASAP7_75t_$flavour]
+  replace_cell [get_cells $name] [$small getName]
+  if {[get_property [get_pins $name/QN] slack_max] * 1e12 < $register_slack
+      || [get_property [get_pins $name/D] slack_max] * 1e12 < $register_slack
+      || [get_property [get_pins $name/QN] slack_min] * 1e12 < $final_hold_margin} {
+    replace_cell [get_cells $name] [$master getName]
+    continue
+  }
+  incr smallest
+  set smallest_area [expr {$smallest_area + [um [$master getWidth]] * [um [$master getHeight]] \
+    - [um [$small getWidth]] * [um [$small getHeight]]}]
+}
+
 repair_design
 # Setup repair leaves the tree as built and keeps the hold buffers of the tree stage, so that the registers
 # stay within the port skew limit and the padding already done stands.
@@ -54,6 +87,7 @@ estimate_parasitics -global_routing
 report_stage 9_global_route
 set channel [open $report_dir/9_global_route.rpt a]
 puts $channel "antenna violations before repair: $antennas"
+puts $channel [format "registers back at x1: %d, %.1f um2" $smallest $smallest_area]
 close $channel
 set route_stage 9_global_route
 run_hook route_report
