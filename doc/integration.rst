@@ -417,6 +417,11 @@ constraints, and writes ``build/handoff_work/timing.rpt``. Two comparisons must 
   worst slack of the Liberty view, less the margin of the views, must not exceed the one that
   sign-off reported for that group.
 
+The netlist is timed in OpenROAD, the timer that sign-off runs. Timers differ in which arc of a
+state-dependent cell they take on a minimum path: on one netlist, SPEF and constraints of the top
+at SS, the layout tool's timer read 81.3 ps of hold at ``apb_psel`` and OpenROAD 101.4 ps. An
+integrator whose timer reads such a port lower sees the timer, not the set.
+
 The margin of the views is ``HANDOFF_VIEW_MARGIN`` in ``handoff.mk``, 0 ps unless set. An
 integrator who times the block from its views must take it off every port slack. The report
 gives, for each group, the slack of the views, the same less the margin, sign-off's slack and the
