@@ -49,7 +49,8 @@ module vcu_apb_regs import vcu_pkg::*; (
   logic [TILES*4-1:0] record_count_q;
   logic [3:0]  record_total;
   logic [31:0] count_all;
-  logic [31:0] count_tile [TILES];
+  // packed, because each count loads on a clock of its own and an unpacked array reads as a memory
+  logic [TILES-1:0][31:0] count_tile;
   logic        response_clk;
   logic        select_clk;
   logic        enable_clk;

@@ -38,7 +38,8 @@ module vcu_survivor_list import vcu_pkg::*; (
 
   logic [1:0]          sram_ce;
   logic [1:0]          sram_we;
-  logic [7:0]          sram_addr [2];
+  // packed, because each list's address loads on a clock of its own and an unpacked array reads as a memory
+  logic [1:0][7:0]     sram_addr;
   logic [ROW_BITS-1:0] sram_wdata;
   logic [ROW_BITS-1:0] sram_rdata [2];
 

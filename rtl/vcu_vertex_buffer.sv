@@ -66,7 +66,8 @@ module vcu_vertex_buffer
 
   logic [SLOTS-1:0]      complete_q [2];
   logic [SLOTS-1:0]      bad_q [2];
-  logic [BLOCK_BITS-1:0] block_q [2][SLOTS];
+  // packed, because its slots load on clocks of their own and an unpacked array reads as a memory
+  logic [1:0][SLOTS-1:0][BLOCK_BITS-1:0] block_q;
 
   // write stage
   logic [1:0]           stage_valid_q;
