@@ -29,6 +29,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "vcu_tile"
 lef = "build/vcu_tile/abstract/vcu_tile.lef"
 gds = "build/vcu_tile/final.gds"
+# the tile's own full run, left by make signoff
+report = "build/signoff_tile_full/report.json"
 lib = { slow = "$tile_slow", typical = "$tile_typical", fast = "$tile_fast" }
 
 # scan
