@@ -420,9 +420,13 @@ constraints, and writes ``build/handoff_work/timing.rpt``. Two comparisons must 
 The netlist is timed in OpenROAD, the timer that sign-off runs. Timers differ in which arc of a
 state-dependent cell they take on a minimum path: on one netlist, SPEF and constraints of the top
 at SS, the layout tool's timer read 81.3 ps of hold at ``apb_psel`` and OpenROAD 101.4 ps. An
-integrator whose timer reads such a port lower sees the timer, not the set.
+integrator whose timer reads such a port lower sees the timer, not the set. The kit's clock gate
+views (``ICGx*``) carry a condition on the gated clock's falling arc that passes no rising edge
+while the scan enable is high, so that a timer leaves every gated register untimed in ``shift``
+mode. Sign-off and the set's own timing read copies of the kit's sequential views without that
+condition, and an integrator who times the netlist in ``shift`` mode must do the same.
 
-The margin of the views is ``HANDOFF_VIEW_MARGIN`` in ``handoff.mk``, 0 ps unless set. An
+The margin of the views is ``HANDOFF_VIEW_MARGIN`` in ``handoff.mk``, 3 ps. An
 integrator who times the block from its views must take it off every port slack. The report
 gives, for each group, the slack of the views, the same less the margin, sign-off's slack and the
 difference, and the verdict line names the margin.

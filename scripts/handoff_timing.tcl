@@ -12,6 +12,13 @@ source [file join [file dirname [info script]] port_slacks.tcl]
 source [file join [file dirname [info script]] handoff_spef.tcl]
 
 # libraries
+# The netlist reads the clock gates from the copies that sign-off's timing reads, without the condition on the
+# gated clock's falling arc, since the kit's own pass no rising edge with the scan enable high and leave the
+# gated registers untimed in shift mode.
+set sequential_dir $platform/lib/NLDM
+if {$model eq "" && [info exists ::env(HANDOFF_LIBERTY)] && $::env(HANDOFF_LIBERTY) ne ""} {
+  set sequential_dir $::env(HANDOFF_LIBERTY)
+}
 suppress_message STA 1212
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -22,7 +29,7 @@ foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_*.lib*]] 0]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty $sequential_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
