@@ -91,7 +91,7 @@ $(HANDOFF)/vcu/vcu_$(1)_$(2).sdc $(HANDOFF_TIMING)/vcu/$(1)_$(2)_reference.tsv &
 $(HANDOFF_TIMING)/vcu_tile/$(1)_$(2)_netlist.tsv: $(TIMING_INPUTS) $(HANDOFF)/vcu_tile/vcu_tile.v \
 		$(HANDOFF)/vcu_tile/vcu_tile_$(2).spef $(HANDOFF)/vcu_tile/vcu_tile_$(1)_$(2).sdc
 	$$(call handoff_session,vcu_tile_$(1)_$(2)_netlist,$(OPENROAD),scripts/handoff_timing.tcl,\
-		HANDOFF_LEVEL=vcu_tile HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/vcu_tile/vcu_tile.v \
+		HANDOFF_LIBERTY=$(HANDOFF_WORK)/liberty HANDOFF_LEVEL=vcu_tile HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/vcu_tile/vcu_tile.v \
 		HANDOFF_SPEF=$(HANDOFF)/vcu_tile/vcu_tile_$(2).spef HANDOFF_SDC=$(HANDOFF)/vcu_tile/vcu_tile_$(1)_$(2).sdc \
 		HANDOFF_SLACKS=$$@,$$@)
 
@@ -106,7 +106,7 @@ $(HANDOFF_TIMING)/vcu_tile/$(1)_$(2)_model.tsv: $(TIMING_INPUTS) $(HANDOFF)/vcu_
 $(HANDOFF_TIMING)/vcu/$(1)_$(2)_netlist.tsv: $(TIMING_INPUTS) $(HANDOFF)/vcu/vcu.v $(HANDOFF)/vcu/vcu_$(2).spef \
 		$(HANDOFF)/vcu/vcu_$(1)_$(2).sdc $(call top_tile_inputs,$(2))
 	$$(call handoff_session,vcu_$(1)_$(2)_netlist,$(OPENROAD),scripts/handoff_timing.tcl,\
-		HANDOFF_LEVEL=vcu HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/vcu/vcu.v \
+		HANDOFF_LIBERTY=$(HANDOFF_WORK)/liberty HANDOFF_LEVEL=vcu HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(HANDOFF)/vcu/vcu.v \
 		HANDOFF_SPEF=$(HANDOFF)/vcu/vcu_$(2).spef HANDOFF_TILE_LEF=$(TILE_BUILD)/abstract/vcu_tile.lef \
 		HANDOFF_TILE_LIB=$(TILE_BUILD)/abstract/vcu_tile_$(2).lib HANDOFF_SDC=$(HANDOFF)/vcu/vcu_$(1)_$(2).sdc \
 		HANDOFF_SLACKS=$$@,$$@)
