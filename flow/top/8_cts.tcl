@@ -78,13 +78,15 @@ detailed_placement
 source flow/top/scan_order.tcl
 
 # port budgets count from the mean arrival of the built tree
+# The constraints pick their reference register when they are read, on the parasitics then loaded. Read before
+# the estimate, they picked it on bare pins, and hold repair padded the texture inputs 30 to 60 ps beyond need.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # repair
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $final_setup_margin
 repair_timing -hold -hold_margin $final_hold_margin

@@ -28,6 +28,10 @@ if {[llength $scan_repeaters] > 0} {
   estimate_parasitics -global_routing
 }
 
+# the reference register of the port budgets, picked again on the routed estimates
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # registers back to the smallest size
 # Placement's repair sizes all cells together and leaves thousands of scan flops at x2 to x4, each with more
 # than 100 ps of setup slack on its own paths at the finish. Each goes back to x1 where its output and data
