@@ -5,8 +5,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_routing_adjustments
 
 # The placer swells cells where its trial routes overflow, so that the channels and the rows beside the
-# SRAMs keep room for the buses that cross them.
-global_placement -timing_driven -routability_driven -density $place_density
+# SRAMs keep room for the buses that cross them. Its timing passes buffer and size on ideal clocks with the
+# cells still bunched; those changes are undone, so that placement repair buffers every net on the cells'
+# final places. With the placer's buffers removed afterwards instead, one of repair's buffers came out on an
+# unrelated net and broke an APB counter's adder.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 report_units $report_dir/4_global_place.rpt
 

@@ -6,17 +6,6 @@ set_routing_adjustments
 
 source flow/top/scan_enable_tree.tcl
 
-# placer's buffers
-# The timing-driven placer buffers nets at its repair passes, on ideal clocks and with the cells still bunched,
-# and its buffers stay: some 23,700, of which 4,300 sit on nets shorter than 25 um. They are taken out, so that
-# repair buffers every net on the cells' final places, and the hook's nets are taken again without them. An
-# empty list would strip every buffer.
-set placer_buffers [get_cells -hierarchical -quiet -filter "ref_name =~ BUF*" *rebuffer*]
-if {[llength $placer_buffers] > 0} {
-  remove_buffers {*}$placer_buffers
-  run_hook settings
-}
-
 # every port that switches gets a buffer of its own
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
