@@ -9,7 +9,11 @@ source flow/top/scan_enable_tree.tcl
 # every port that switches gets a buffer of its own
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The scan enable is constant under the functional constraints, and the timer then checks no slew on its
+# tree. Sign-off checks the tree in both modes, so electrical repair sees the enable free.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 set flow_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 
 repair_timing -setup

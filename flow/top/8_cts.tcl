@@ -87,7 +87,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # repair
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $final_setup_margin
 repair_timing -hold -hold_margin $final_hold_margin
 detailed_placement

@@ -64,7 +64,9 @@ foreach inst [$block getInsts] {
     - [um [$small getWidth]] * [um [$small getHeight]]}]
 }
 
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 # Setup repair leaves the tree as built and keeps the hold buffers of the tree stage, so that the registers
 # stay within the port skew limit and the padding already done stands.
 repair_timing -setup -setup_margin $final_setup_margin -skip_last_gasp -skip_buffer_removal
