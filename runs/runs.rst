@@ -537,6 +537,83 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0
      -
      - Release 1.1: power and area recovery of the top
+   * - 48
+     - 353e554
+     - vcu_tile
+     - clean make signoff; SIGNOFF PASS
+     - met
+     - 0
+     - met
+     - 
+     - 0
+     - 3,196.6
+     - Release 1.1: power and area recovery of the top
+   * - 49
+     - 353e554
+     - vcu
+     - same run; SIGNOFF FAIL on rtl (three arrays read as memories with several write clocks) and levels (the tile's run not named); 26 checks and every own check passed
+     - +14.7 sign-off
+     - 0
+     - +5.0 sign-off
+     - 7 (13, 5, 4, 7)
+     - 0
+     - 15,075
+     - Release 1.1: power and area recovery of the top
+   * - 50
+     - 635a8b2
+     - vcu_tile
+     - clean make signoff; SIGNOFF PASS
+     - met
+     - 0
+     - met
+     - 
+     - 0
+     - 3,196.6
+     - Release 1.1: power and area recovery of the top
+   * - 51
+     - 635a8b2
+     - vcu
+     - same run, stopped after 16 checks that all passed, once rtl and levels were known to fail
+     - +17.1 sign-off
+     - 0
+     - +8.0 sign-off
+     - 1 (2, 1, 1, 1)
+     - 0
+     - 14,298.7 (cell classes)
+     - Release 1.1: power and area recovery of the top
+   * - 52
+     - a1f4f84
+     - vcu_tile
+     - clean make signoff; SIGNOFF PASS
+     - met
+     - 0
+     - met
+     - 
+     - 0
+     - 3,196.6
+     - Release 1.1: power and area recovery of the top
+   * - 53
+     - a1f4f84
+     - vcu
+     - same run, stopped; equivalence and rtl failed (one adder input on an unrelated net), slew failed (31 scan_en tree inputs), power and ir could not run (bench fails on the final netlist)
+     - -22.0 sign-off
+     - -104.1
+     - met
+     - 2 (4, 2, 2, 2)
+     - 0
+     - 14,606.4 (flow)
+     - Release 1.1: power and area recovery of the top
+   * - 54
+     - 8d10c04
+     - vcu
+     - top flow only, the reference register picked on estimates
+     - +12.4 flow
+     - 0
+     - +7.1 flow
+     - 2 (2, 2, 2, 2)
+     - 0
+     - 14,302.1 (flow)
+     - Release 1.1: power and area recovery of the top
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
