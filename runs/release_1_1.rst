@@ -27,6 +27,71 @@ Chain order. After the clock tree is built, each top chain is reordered by clock
 that runs on clk. Leaf changes along the chains fell from 10,340 to 1,744 on release 1.0's
 netlists, and the hold cells that end at scan inputs from 6,375 to 1,154.
 
+The chain list that the clock tree stage writes (``reports/8_scan_chains.txt``) held only the part
+of each chain after its last lockup latch, so the scan check compared the flops with the placement
+stage's order, which the reorder no longer matches. The stage now lists each chain whole, lockup
+latches included, and the check reads that list (41d5fd8, 353e554): 72 chains, 0 errors and 0 flops
+out of order.
+
+Placement repeaters and register sizes. The timing-driven placer repairs the netlist on ideal
+clocks while the cells are still bunched, and kept its buffers: 25,827 cells (2,539 um2) at the
+global placement of a484ae9, 4,300 of them on nets shorter than 25 um, with the placed slack at
+-35.1 ps. Placement repair now buffers each net for the places its cells end up at: first by
+removing the placer's buffers (331fbf2), and from 37a66c0 by letting the placer undo its own
+timing repairs. Placement repair also sizes registers with the logic, and 7,790 scan flops ended
+at x2 to x4 with more than 100 ps of setup slack at their outputs. After the tree each goes back to
+x1 where its output and data input keep 20 ps of setup slack and its output the hold margin, and
+the repairs that follow mend slew and skew (7,860 registers and 422.3 um2 in the run of 331fbf2).
+
+Port budgets at the tree. The constraints pick the reference register of the port budgets when
+they are read, on the parasitics then loaded. The tree and global-route stages read them before
+their estimate, so the register was picked on bare pins, and hold repair padded the texture inputs
+30 to 60 ps beyond need. On the packed RTL below that left ``tex_in[501]`` at -23.7 ps after
+routing, with 60.3 ps of hold slack at FF on the same path. Both stages now read the constraints
+after the estimate, and the same netlist routed with +12.4 ps of setup and +7.1 ps of hold (8d10c04).
+
+Scan enable slew. Under the functional constraints ``scan_en`` is constant, and the timer then
+checks no slew on its tree, so electrical repair left the root and branch nets as the estimate of
+the tree stage built them, and the flow's own checks showed nothing. Sign-off checks the tree in
+both modes. The flow now repairs with ``scan_en`` free (9610e93). On the routed top of a1f4f84 the
+flow's timer read no slew violation with ``scan_en`` held, and with it free the same tree inputs
+as sign-off over the limit, the worst 401 ps at the root's far end, where sign-off read 380 ps.
+
+Sign-off's RTL comparison. The sign-off command on this machine (1.6d) reads the RTL for its
+comparison with the final netlist and maps every array to registers. Three arrays of the top, whose
+entries load on clocks of their own since the clock gating (the vertex buffer's block numbers, the
+APB tile counts and the survivor lists' SRAM addresses), read as memories with several write clocks,
+which it cannot map::
+
+   error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+The three arrays are packed in ae6ca38, which changes no function: the comparison passed on the
+routed netlist of the unpacked RTL (``--only rtl``), and the top's bench passed on it. The same run failed
+``levels``, since the top's configuration did not name the tile's own run. It now does (a1f4f84),
+and the block's power then counts the tiles as their own runs give it.
+
+A broken netlist. The run of a1f4f84 failed sign-off's equivalence and gate-level bench::
+
+   fail registers: 30 of 20474 registers' next states differ from the synthesised netlist:
+     u_apb.u_regs.count_tile[67], ...
+   error run: the workload test=workload fails on the final netlist: ... COUNT_ALL reads 00004247,
+     expected 000016ff
+
+A random simulation of the cones of the 292 APB count registers, in both netlists, traced it to
+one full adder: its input ``A`` came from a repair buffer (``max_length35443``) whose input was
+``u_feed.u_vertex_buffer._00952_`` in place of the APB register output that its neighbours carry.
+The placer's buffers had been removed by ``remove_buffers`` before that repair. The run of 331fbf2,
+with the same step, passed equivalence; 37a66c0 gives the step up for the placer's own undo.
+
+Hand-off. The hand-off of 353e554 timed the netlist in the layout tool's timer, which took other
+arcs of state-dependent cells than sign-off's on the same files (``apb_psel`` hold 81.3 against
+101.4 ps at SS), and read the kit's clock gate views, which pass no clock with the scan enable high,
+so shift mode left the gated registers untimed (``ray_data[113]`` hold 53.2 against 137.1 ps). The
+netlist is now timed in OpenROAD with the clock gate views that sign-off reads (a84c3b6, 1cc3baa),
+and the tile's shift view at SS then matched the project's constraints within 0.04 ps. The Liberty
+views read up to 2.4 ps more than sign-off (the top's output hold), so the views carry a stated
+margin of 3 ps.
+
 Failed steps on the way. Attempt 1 (8d4228a) named each tree buffer's output net after the buffer,
 which the gate-level simulation of sign-off could not read, and left 486 nets without parasitics.
 Its relief loop, which widened the blockage after a round without progress, raised the spine's
@@ -45,7 +110,7 @@ root and branch nets, which the tree kept from repair::
 
 Attempt 3 (14fea3b) leaves the root and branch nets to electrical repair and keeps only the leaves
 as built. Its clean ``make signoff`` from a fresh clone gave SIGNOFF PASS for the tile and failed the
-top on slew alone, at the far ends of branch nets that repair had judged on estimated wires::
+top on slew alone, at the far ends of branch nets that repair never saw (see "Scan enable slew")::
 
    fail slew/func/SS: 19 pins over; worst scan_enable_leaf_437/A 0.3831 ns (at most 0.32)
 
@@ -54,71 +119,86 @@ check of it that ran passed. Commit a484ae9 halves each branch's span with sixte
 the top's flow and sign-off's electrical, parasitics, slack and power checks on it (run 47) all
 passed, with setup +14.7 ps at SS and hold +5.0 ps at FF. No full sign-off of that commit has run.
 
+Attempt 4 (353e554) added the whole chain list to a484ae9, and its clean ``make signoff`` gave SIGNOFF PASS for the tile (run 48). The top (run 49) passed 26 checks, among them
+equivalence, gate-level bench, DRC, IR drop and mutants, with setup +14.7 ps at SS and hold +5.0 ps
+at FF, and failed ``rtl`` and ``levels`` as told above. Its own cells measured 15,075 um2 and every
+own check passed. Attempt 5 (331fbf2, runs 50 and 51) removed the placer's buffers and sized
+registers down, and the top's sign-off passed its first 16 checks (setup +17.1 ps, hold +8.0 ps,
+14,298.7 um2) before it was stopped, since ``rtl`` and ``levels`` were known to fail. Attempt 6
+(a1f4f84, runs 52 and 53) packed the arrays, and its top failed on the broken adder, on the scan
+enable tree's slew and on the texture inputs' setup, each told above. Run 54 routed the same netlist
+with the reference register picked on estimates. Attempt 7 (9610e93) is the clean run below.
+
 Results
 -------
 
 Own cells of the top by class, from ``make cell-classes`` on the routed top and sign-off's power at
-TT on the top testbench's workload. Release 1.0 is the clean run of 470128d; release 1.1 is the
-clean run of attempt 3 (14fea3b, run 46).
+TT on the top testbench's workload. Release 1.0 is the clean run of 470128d; the middle column is
+the clean run of 14fea3b (run 46) and the last the clean run of 9610e93 (runs 55 and 56).
 
 .. table:: Own cells of the top (cells, area um2, power mW)
 
-   ================================  ======================  ======================
-   class                             release 1.0             release 1.1, run 46
-   ================================  ======================  ======================
-   flip-flops, latches, clock gates  20,642 / 7,736 / 24.9   20,807 / 7,877 / 18.0
-   repeaters (rebuffer*)             23,525 / 2,598 / 10.3   18,043 / 2,141 / 10.6
-   clock tree buffers                1,482 / 201 / 9.8       1,123 / 180 / 8.4
-   port buffers                      1,080 / 191 / 3.0       1,281 / 200 / 3.2
-   hold cells (HB1 to HB4)           16,392 / 1,006 / 2.0    11,546 / 713 / 1.7
-   other repair buffers              496 / 46 / 0.4          1,125 / 137 / 0.3
-   other logic                       41,275 / 3,926 / 2.8    41,328 / 3,945 / 2.7
-   all own cells                     104,892 / 15,703 / 53.1 95,253 / 15,193 / 44.9
-   ================================  ======================  ======================
+   ================================  ======================  ======================  ======================
+   class                             release 1.0             run 46, 14fea3b         runs 55 and 56, 9610e93
+   ================================  ======================  ======================  ======================
+   flip-flops, latches, clock gates  20,642 / 7,736 / 24.9   20,807 / 7,877 / 18.0   20,808 / 7,686 / 17.8
+   repeaters (rebuffer*)             23,525 / 2,598 / 10.3   18,043 / 2,141 / 10.6   183 / 21 / 0.1
+   clock tree buffers                1,482 / 201 / 9.8       1,123 / 180 / 8.4       1,181 / 186 / 8.6
+   port buffers                      1,080 / 191 / 3.0       1,281 / 200 / 3.2       1,409 / 165 / 2.9
+   hold cells (HB1 to HB4)           16,392 / 1,006 / 2.0    11,546 / 713 / 1.7      8,875 / 577 / 1.5
+   other repair buffers              496 / 46 / 0.4          1,125 / 137 / 0.3       13,145 / 1,410 / 7.8
+   other logic                       41,275 / 3,926 / 2.8    41,328 / 3,945 / 2.7    41,166 / 4,117 / 3.4
+   all own cells                     104,892 / 15,703 / 53.1 95,253 / 15,193 / 44.9  86,767 / 14,162 / 42.1
+   ================================  ======================  ======================  ======================
 
-The block's power at TT is 159.1 mW against 174.1 mW at release 1.0: the top's own cells 44.9 mW,
-the SRAMs 47.5 mW and the tiles 66.7 mW as sign-off counts them. The clk tree of run 46 has 1,094 buffers in 12 levels for 20,416 register clock pins and 330
-clock gates, and spends 9.6 mW with its gates (1.0: 1,482 buffers, 9.8 mW without gates). The
-scan_en tree has 507 buffers (1.0: 6,119) for 20,804 enables. The tile's own sign-off power fell
-from 9.18 to 8.34 mW a tile on its own bench.
+The repeaters that placement repair builds on the final places are named ``load_slew`` and
+``max_length``, so from 9610e93 they count as other repair buffers: all repeaters together fell
+from 2,278 um2 (run 46) to 1,431 um2. The registers lost 191 um2 to the smaller sizes, and the hold
+cells 136 um2.
 
-The repeaters did not fall as far as their class of 1.0 suggested. 14,847 of them lie on nets that
-reach a scan input and also data or logic pins, but beyond each repeater the loads are data pins
-(6,404), logic (5,768) and tile or SRAM pins (4,782): they serve the long functional wires of the
-columns and the spine, whose scan input shares the flop's output. The hold cells left end mainly at
-D, SE and enable pins (4,509 in 2,263 chains) and at buffers and inverters (4,355).
+The block's power at TT is 156.4 mW against 174.1 mW at release 1.0: the top's own cells 42.1 mW,
+the SRAMs 47.6 mW (31.6 from the view and 16.0 added) and the tiles 66.7 mW as sign-off counts
+them. The clk tree of the clean run of 9610e93 has 1,155 buffers in 13 levels for 20,416 register
+clock pins and 330 clock gates, and spends 9.7 mW with its gates (run 46: 1,094 buffers in 12
+levels, 9.6 mW; 1.0: 1,482 buffers, 9.8 mW without gates). The scan_en tree has 518 buffers in
+7 levels for 20,804 enables (1.0: 6,119).
 
 .. table:: Attempts
 
-   =========  =======  ==========  =========  ========  ==================  =======  ==========================
-   attempt    commit   top setup   top hold   area um2  spine overflow      router   sign-off of the top
-   =========  =======  ==========  =========  ========  ==================  =======  ==========================
-   1          8d4228a  +10.7 ps    +5.3 ps    15,245.2  8, 7, 9, 9, 9, 24,  0        gatesim, parasitics, shift
-                                                        60                           hold failed
-   2          b899808  +10.4 ps    +6.2 ps    15,245.6  8, 7, 9, 8          0        slew, shift hold failed
-   3          14fea3b  +10.7 ps    +5.4 ps    15,192.9  8, 6, 9, 5          0        slew at 19 leaf inputs
-                                                                                             failed (runs 45, 46)
-   =========  =======  ==========  =========  ========  ==================  =======  ==========================
+   =========  =======  ==========  =========  ==========  ==================  =======  ==========================
+   attempt    commit   top setup   top hold   area um2    spine overflow      router   sign-off of the top
+   =========  =======  ==========  =========  ==========  ==================  =======  ==========================
+   1          8d4228a  +10.7 ps    +5.3 ps    15,245.2    8, 7, 9, 9, 9, 24,  0        gatesim, parasitics, shift
+                                                          60                           hold failed
+   2          b899808  +10.4 ps    +6.2 ps    15,245.6    8, 7, 9, 8          0        slew, shift hold failed
+   3          14fea3b  +10.7 ps    +5.4 ps    15,192.9    8, 6, 9, 5          0        slew at 19 leaf inputs
+                                                                                               failed (runs 45, 46)
+   4          353e554  +10.4 ps    +5.8 ps    15,060.4    13, 5, 4, 7         0        rtl and levels failed
+                                                                                               (run 49)
+   5          331fbf2  +10.2 ps    +8.2 ps    14,284.2    2, 1, 1, 1          0        16 checks passed, stopped
+                                                                                               (run 51)
+   6          a1f4f84  -23.7 ps    +5.9 ps    14,606.4    4, 2, 2, 2          0        equiv, rtl, slew, setup
+                                                                                               failed (run 53)
+   7          9610e93  +11.8 ps    +7.9 ps    14,147.5    33, 37, 59, 46      0        tile PASS (run 55); top still
+                                                                                               running (run 56)
+   =========  =======  ==========  =========  ==========  ==================  =======  ==========================
 
-Setup and hold are the flow's figures at the end of the top's flow, at SS and FF. Router is the
-violation count after detailed routing and the routed repair; antenna violations were 0 in every
-attempt.
+Setup and hold are the flow's figures at the end of the top's flow, at SS and FF, and the area is
+the flow's cell area of the top's own cells. Router is the violation count after detailed routing
+and the routed repair; antenna violations were 0 in every attempt.
 
 Open
 ----
 
-The own checks of the clean run of 14fea3b passed except the top's scan check. Every chain shifted
-with 0 errors at every probed flop, but the check compares the flops' order with the placement
-stage's chain list, and the chains are reordered after the clock tree::
+The top's sign-off of 9610e93 (run 56) had passed lock, design, size, placement, structure, grid,
+crossings, equivalence, LVS, parasitics, electrical, slack, corners, macros, bench and power when
+this record was written, and its remaining checks were still running. Setup read +12.9 ps at SS and
+hold +7.6 ps at FF. The scan shift, reset, floorplan, Vt mix and flat timing checks of the same run
+passed. The hand-off set of that build was being written.
 
-   scan check of vcu failed on chains 0, 1, 2, 3, 4, 5, 6, 7
-       0   2559       0        1     201      0   2559  1292  FAIL
-
-The reordered list that the clock tree stage writes holds only the part of each chain after its
-lockup latch (2,538 of 2,560 rows of chain 3), so the check cannot take it until that stage writes
-the whole chain.
-
-The top's cell area stays over its goal and is listed in ``signoff/pending``: one layout attempt
-went at the repeaters through the scan enable tree and the chain order, and none yet at the
-functional repeaters of the spine. The spine's global route ends with a few tracks of overflow after
-three rounds of relief, which the detailed router clears; it is listed as well.
+The spine's global route ends with 46 tracks of overflow after three rounds of relief, against 1 in
+the run of 331fbf2, since the placement in which the placer undoes its own timing repairs puts more
+cells into the spine's full gcells. Every east-west cut of the spine holds at most 47.8% of its
+usable tracks and the detailed router leaves 0 violations, so the overflow is local; it stays in
+``signoff/pending``, as does the placement stage's estimate of -26.9 ps at ``ray_ready``, which
+routing and repair take to +11.8 ps.

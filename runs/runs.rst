@@ -614,6 +614,28 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0
      - 14,302.1 (flow)
      - Release 1.1: power and area recovery of the top
+   * - 55
+     - 9610e93
+     - vcu_tile
+     - clean make signoff of release 1.1; SIGNOFF PASS
+     - met
+     - 0
+     - met
+     -
+     - 0
+     - 3,196.6
+     - Release 1.1: power and area recovery of the top
+   * - 56
+     - 9610e93
+     - vcu
+     - same run; power 156.4 mW; verdict in the record
+     - +12.9 sign-off
+     - 0
+     - +7.6 sign-off
+     - 46 (33, 37, 59, 46)
+     - 0
+     - 14,162.0 (cell classes)
+     - Release 1.1: power and area recovery of the top
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
