@@ -179,26 +179,49 @@ levels, 9.6 mW; 1.0: 1,482 buffers, 9.8 mW without gates). The scan_en tree has 
                                                                                                (run 51)
    6          a1f4f84  -23.7 ps    +5.9 ps    14,606.4    4, 2, 2, 2          0        equiv, rtl, slew, setup
                                                                                                failed (run 53)
-   7          9610e93  +11.8 ps    +7.9 ps    14,147.5    33, 37, 59, 46      0        tile PASS (run 55); top still
-                                                                                               running (run 56)
+   7          9610e93  +11.8 ps    +7.9 ps    14,147.5    33, 37, 59, 46      0        SIGNOFF PASS at both levels
+                                                                                               (runs 55, 56)
    =========  =======  ==========  =========  ==========  ==================  =======  ==========================
 
 Setup and hold are the flow's figures at the end of the top's flow, at SS and FF, and the area is
 the flow's cell area of the top's own cells. Router is the violation count after detailed routing
 and the routed repair; antenna violations were 0 in every attempt.
 
+Sign-off and hand-off
+---------------------
+
+The clean ``make signoff`` of 9610e93 from a fresh clone into an empty build folder took about two
+and a half hours::
+
+   PASS top-signoff 7498 s
+   PASS tile-signoff 1176 s
+   PASS scan-check 165 s
+   PASS reset-check 3 s
+   PASS floorplan-check 16 s
+   PASS vt-check 5 s
+   PASS flat-timing-check 148 s
+   SIGNOFF PASS vcu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top read setup +12.9 ps at SS and hold +7.6 ps at FF, ``power_mw`` 156.36 and ``cell_area_um2``
+14,162. ``make handoff`` on the same build held the set to sign-off::
+
+   PASS hand-off timing: 0 problems, views held to sign-off with a margin of 3 ps
+
+and ``make handoff-check`` passed its 39 items, among them the cell references of both netlists.
+The netlist under the set's constraints came within 0.1 ps of the project's constraints at every
+port group, and the views, less the margin, lay 2.4 to 4.1 ps below sign-off's slack in every group.
+One port stays more optimistic in the views than in sign-off, ``apb_rst_n`` (up to 482 ps of setup
+at SS), whose bound into clk ignores clock latency, which a Liberty view cannot hold; single ports
+do not fail the check.
+
 Open
 ----
-
-The top's sign-off of 9610e93 (run 56) had passed lock, design, size, placement, structure, grid,
-crossings, equivalence, LVS, parasitics, electrical, slack, corners, macros, bench and power when
-this record was written, and its remaining checks were still running. Setup read +12.9 ps at SS and
-hold +7.6 ps at FF. The scan shift, reset, floorplan, Vt mix and flat timing checks of the same run
-passed. The hand-off set of that build was being written.
 
 The spine's global route ends with 46 tracks of overflow after three rounds of relief, against 1 in
 the run of 331fbf2, since the placement in which the placer undoes its own timing repairs puts more
 cells into the spine's full gcells. Every east-west cut of the spine holds at most 47.8% of its
 usable tracks and the detailed router leaves 0 violations, so the overflow is local; it stays in
 ``signoff/pending``, as does the placement stage's estimate of -26.9 ps at ``ray_ready``, which
-routing and repair take to +11.8 ps.
+routing and repair take to +11.8 ps. The relief loop's limit of three rounds is release 1.0's,
+kept because the wider relief of attempt 1 made the overflow worse.

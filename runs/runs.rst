@@ -628,7 +628,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
    * - 56
      - 9610e93
      - vcu
-     - same run; power 156.4 mW; verdict in the record
+     - same run; SIGNOFF PASS, with power 156.4 mW and 14,162 um2 among the goals; hand-off and its check pass
      - +12.9 sign-off
      - 0
      - +7.6 sign-off
