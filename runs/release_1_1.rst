@@ -225,3 +225,10 @@ usable tracks and the detailed router leaves 0 violations, so the overflow is lo
 ``signoff/pending``, as does the placement stage's estimate of -26.9 ps at ``ray_ready``, which
 routing and repair take to +11.8 ps. The relief loop's limit of three rounds is release 1.0's,
 kept because the wider relief of attempt 1 made the overflow worse.
+
+The shift constraints leave out the hold checks of every clock gate's enable (0b81f5b), on the
+ground that each gate's test enable takes ``scan_en`` and the kit's gates are
+``latch_posedge_precontrol``, so the gated clock follows the clock whatever the enable does while
+``scan_en`` is high. Sign-off notes this false path inside clk as in need of the project's proof or
+assertion, and neither has been written yet: no check traces each gate's test enable to the
+``scan_en`` port, and the locked testbench holds no assertion on it.
