@@ -16,7 +16,7 @@ TILE_PLACED_DEF := build/vcu_tile/place.def
 TOP_PLACED_DEF := build/vcu/layout/6_place.def
 TILE_VIEWS := $(addprefix build/vcu_tile/abstract/vcu_tile_,ss.lib tt.lib ff.lib)
 
-.PHONY: lint synth eq place floorplan-check ci ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan
+.PHONY: lint synth eq place floorplan-check ci ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan ci-gates
 
 lint: lint-rtl
 
@@ -31,7 +31,7 @@ floorplan-check: tile-check top-check
 
 # continuous integration
 # every sign-off run gets a folder of its own, since a run empties its folder first
-ci: ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan
+ci: ci-design ci-flow ci-slack ci-early ci-eq ci-floorplan ci-gates
 
 ci-design:
 	signoff run signoff/vcu_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile
@@ -52,6 +52,25 @@ ci-eq: eq
 
 ci-floorplan: floorplan-check
 
+ci-gates: gate-enable-cases gate-enable-check
+
+# The shift constraints leave out the hold checks of the clock gates' enables, which stands only if every
+# gate's test enable is scan_en through buffers and the kit's gate passes the clock with it high. The check
+# proves both on the routed top that sign-off reads; its cases show it failing on each kind of bad input.
+GATE_ENABLE_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_$(vt)_TT_*.lib*))
+GATE_ENABLE_CASE_LIBS = $(foreach group,INVBUF SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_$(group)_$(vt)_TT_*.lib*)))
+
+.PHONY: gate-enable-check gate-enable-cases
+gate-enable-check: build/vcu/layout/final.def build/vcu_tile/abstract/vcu_tile_tt.lib
+	python3 scripts/check_gate_enables.py --def build/vcu/layout/final.def --sdc constraints/vcu_shift.sdc \
+		--report build/vcu/reports/gate_enables.rpt $(GATE_ENABLE_LIBS) \
+		$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib build/vcu_tile/abstract/vcu_tile_tt.lib
+
+gate-enable-cases:
+	@rm -rf build/tests/gate_enables
+	python3 tests/gate_enables/run_cases.py --work build/tests/gate_enables $(GATE_ENABLE_CASE_LIBS)
+
 # pictures for the run records, from the routed tile and the placed top
 .PHONY: pictures
 pictures:
@@ -69,7 +88,7 @@ pictures:
 SIGNOFF_CORES ?= 4
 SIGNOFF_ARGS ?= --record
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_CHECKS := scan-check reset-check floorplan-check vt-check flat-timing-check
+SIGNOFF_CHECKS := scan-check reset-check floorplan-check vt-check flat-timing-check gate-enable-check
 SIGNOFF_STEPS := top-signoff tile-signoff $(SIGNOFF_CHECKS)
 
 # $(1) is the step, $(2) its command
@@ -101,6 +120,7 @@ signoff-rest:
 	$(call signoff_step,floorplan-check,$(MAKE) floorplan-check)
 	$(call signoff_step,vt-check,$(MAKE) vt-check)
 	$(call signoff_step,flat-timing-check,$(MAKE) flat-timing-check)
+	$(call signoff_step,gate-enable-check,$(MAKE) gate-enable-check)
 
 # own cells of each routed level by class, with sign-off's power per instance where its run is there
 # OpenROAD reads the DEF, since the router writes its database in a newer schema than OpenROAD takes.

@@ -360,7 +360,7 @@ Once the top's clock tree is built, each top chain is reordered within the part 
 
 ``scan_en`` is held in both modes, at 0 in ``func`` and at 1 in ``shift``, so no path from it is timed. At the top its tree is built for slew and load alone: a root buffer at the port, one branch buffer for each eighth of the spine's width, and a leaf buffer for each group of at most 48 enables within a 30 um bin. The slowest edge at an enable pin is held under 200 ps at SS.
 
-Clock gates (``vcu_clock_gate``) are placed on every register group that has a load condition or carries data qualified by a valid, with one gate per group. A data group loads only with its valid and otherwise holds, so it keeps its last valid value, or is unknown until the first one, and no consumer reads it while the valid is low. This covers the lane, cull and compaction registers of an idle tile, the tile's input registers, the merge queues, the feeder, the vertex buffer's block indices, the column registers' beat and survivor data, the merge network's input and row registers, the survivor lists' SRAM pin registers and the APB registers. Each ray half and each survivor record of a column register has its own gate, driven by the valid of its own tile or record. The tile's block index and ray fields load only with a valid first beat, because no other beat reads them. The gates of the tile enables and of the survivor counters are open while the core reset is low, and a counter is clocked only in a cycle in which it adds a nonzero count. The valids, credits and resets themselves take every edge, as do the groups in the table below. Every gate's test enable is ``scan_en``, so every gate is open in ``shift`` mode.
+Clock gates (``vcu_clock_gate``) are placed on every register group that has a load condition or carries data qualified by a valid, with one gate per group. A data group loads only with its valid and otherwise holds, so it keeps its last valid value, or is unknown until the first one, and no consumer reads it while the valid is low. This covers the lane, cull and compaction registers of an idle tile, the tile's input registers, the merge queues, the feeder, the vertex buffer's block indices, the column registers' beat and survivor data, the merge network's input and row registers, the survivor lists' SRAM pin registers and the APB registers. Each ray half and each survivor record of a column register has its own gate, driven by the valid of its own tile or record. The tile's block index and ray fields load only with a valid first beat, because no other beat reads them. The gates of the tile enables and of the survivor counters are open while the core reset is low, and a counter is clocked only in a cycle in which it adds a nonzero count. The valids, credits and resets themselves take every edge, as do the groups in the table below. Every gate's test enable is ``scan_en``, so every gate is open in ``shift`` mode. The ``shift`` constraints therefore leave out the hold checks of the gates' enable pins, a false path inside ``clk`` and ``apb_clk``. Its proof is the gate enable check (``make gate-enable-check``, part of ``make signoff``): on the routed top that sign-off reads, it traces every gate's test enable back to the ``scan_en`` port through buffers and an even number of inverters only, reads from the kit's Liberty view that each gate master is a ``latch_posedge_precontrol`` gate whose latch is set whenever the clock is low and the test enable high and whose output is ``CLK & IQ``, and reads the constraints' case analysis of ``scan_en`` at 1 and the false path's pin list. ``make gate-enable-cases`` shows it failing on ten bad inputs and passing one good layout.
 
 .. table:: Registers on the ungated clock
 
