@@ -8,9 +8,10 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
 # The margin, in ps, that an integrator takes off every port slack of the views. With it the views must
-# read no more slack than sign-off in any port group. In the hand-off of 353e554 they read up to 2.4 ps
-# more than sign-off, on the top's output hold, and 0.4 ps more on the tile's input setup.
-HANDOFF_VIEW_MARGIN ?= 3
+# read no more slack than sign-off in any port group and at any single port. In the hand-off of 353e554 they
+# read up to 2.4 ps more than sign-off, on the top's output hold, and 0.4 ps more on the tile's input setup;
+# in that of 9610e93 the worst single port read 3.9 ps more (the top's srv_rd_ready, setup in shift mode at SS).
+HANDOFF_VIEW_MARGIN ?= 5
 
 # A file of the finished build enters the hand-off through a stamp of its content, rewritten only when the
 # content changes. Neither the layout's rules nor sign-off are asked for it, so a build that is not finished

@@ -269,16 +269,23 @@ def signoff_difference(level, stem, model, signoff, arguments, rows, notes, fail
             failures.append(f"{level} {stem} Liberty: worst {' '.join(key)} {views[key]:.1f} ps less the "
                             f"{margin:g} ps margin is {difference:+.1f} ps above sign-off's {expected[key]:.1f} ps")
 
-    # single ports are reported but do not fail, since the top's apb_rst_n bound cannot be carried by Liberty
+    # every single port is held to sign-off as well, less the same margin
     largest = (float("-inf"), "")
+    over = []
     for port, (direction, *values) in model.items():
         if port not in signoff:
             continue
         for side, found, bound in zip(("setup", "hold"), values, signoff[port][1:]):
-            if found is not None and bound is not None and found - bound > largest[0]:
-                largest = (found - bound, f"{port} {side} {found:.1f} against {bound:.1f}")
+            if found is not None and bound is not None:
+                if found - bound > largest[0]:
+                    largest = (found - bound, f"{port} {side} {found:.1f} against {bound:.1f}")
+                if found - margin > bound:
+                    over.append(f"{port} {side} {found:.1f} less {margin:g} against {bound:.1f}")
     if largest[1]:
         notes.append(f"{stem} Liberty: most optimistic port against sign-off {largest[0]:+.1f} ps ({largest[1]})")
+    if over:
+        failures.append(f"{level} {stem} Liberty: {len(over)} ports read more slack than sign-off after the margin: "
+                        f"{'; '.join(over[:5])}")
 
 
 def figures(found):
