@@ -24,7 +24,7 @@ TILE_HANDOFF_INPUTS := $(call handoff_input,$(TILE_BUILD)/12_finish.odb) flow/ti
 	scripts/handoff_spef.tcl $(SIGNOFF_HELPER)
 TOP_HANDOFF_INPUTS := $(call handoff_input,$(TOP_BUILD)/layout/11_finish.odb) flow/top/common.tcl flow/top/settings.tcl \
 	scripts/handoff_spef.tcl $(SIGNOFF_HELPER)
-TOP_HANDOFF_ENV := TOP_RESULTS=$(TOP_BUILD)/layout TOP_REPORTS=$(HANDOFF_WORK)/reports \
+TOP_HANDOFF_ENV := TOP_RESULTS=$(TOP_BUILD)/layout TOP_REPORTS=$(HANDOFF_WORK)/reports TOP_HOOKS=$(TOP_HOOKS) \
 	TILE_LEF=$(TILE_BUILD)/abstract/vcu_tile.lef TILE_LIB=$(TILE_BUILD)/abstract/vcu_tile_ss.lib
 SDC_INPUTS := scripts/handoff_constraints.tcl scripts/handoff_sdc.tcl scripts/port_slacks.tcl scripts/handoff_spef.tcl \
 	$(SIGNOFF_HELPER)
@@ -53,7 +53,7 @@ $(HANDOFF)/vcu_tile/vcu_tile_$(1)_$(2).lib: flow/tile/13_handoff_views.tcl const
 		HANDOFF_SPEF=$(call signoff_spef,$(HANDOFF_SIGNOFF_TILE),$(2)) HANDOFF_DIR=$(HANDOFF)/vcu_tile,$$@)
 
 $(HANDOFF)/vcu/vcu_$(1)_$(2).lib $(if $(filter func_ss,$(1)_$(2)),$(HANDOFF)/vcu/vcu.lef) &: \
-		flow/top/13_handoff_views.tcl constraints/vcu_$(1).sdc $(TOP_HANDOFF_INPUTS) $(call top_tile_inputs,$(2)) \
+		flow/top/13_handoff_views.tcl constraints/vcu_$(1).sdc $(TOP_HANDOFF_INPUTS) $(TOP_HOOKS) $(call top_tile_inputs,$(2)) \
 		$(call handoff_input,$(call signoff_spef,$(HANDOFF_SIGNOFF_TOP),$(2)))
 	$$(call handoff_session,vcu_$(1)_$(2)_views,$(LAYPNR),flow/top/13_handoff_views.tcl,\
 		$(TOP_HANDOFF_ENV) SIGNOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/vcu \

@@ -31,3 +31,8 @@ proc hook_routed_repair {} {
   repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
     -extract_args "-ext_model_file $::platform_dir/rcx_patterns.rules"
 }
+
+# the endpoints that a port reaches, for the hand-off views (the tool names OpenROAD's all_fanout so)
+proc hook_fanout_endpoints {port} {
+  get_fanout -from $port -endpoints_only -flat
+}
