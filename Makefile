@@ -145,6 +145,12 @@ build/vcu_tile/reports/cell_classes.txt: scripts/cell_classes.tcl build/vcu_tile
 		CELL_CLASSES_REPORT=$@ CELL_CLASSES_CSV=$(@:.txt=.csv) \
 		$(CELL_CLASS_SESSION) scripts/cell_classes.tcl > $(@D)/cell_classes.log 2>&1 || (tail -5 $(@D)/cell_classes.log; exit 1)
 
+# hold delay cells of the routed top by where their chains end, for the run records
+.PHONY: hold-chains
+hold-chains: build/vcu/layout/final.def
+	python3 scripts/hold_chains.py --def build/vcu/layout/final.def --report build/vcu/reports/hold_chains.txt \
+		$(GATE_ENABLE_LIBS)
+
 # threshold-voltage mix of each routed level
 .PHONY: vt-check
 vt-check: build/vcu_tile/final.def build/vcu/layout/final.def
