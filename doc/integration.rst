@@ -416,7 +416,8 @@ constraints, and writes ``build/handoff_work/timing.rpt``. Two comparisons must 
   constraints on the routed layout with the same parasitics.
 * For each mode, corner and port group (input setup, input hold, output setup, output hold), the
   worst slack of the Liberty view, less the margin of the views, must not exceed the one that
-  sign-off reported for that group.
+  sign-off reported for that group, and the same holds at every single port that sign-off
+  reports.
 
 The netlist is timed in OpenROAD, the timer that sign-off runs. Timers differ in which arc of a
 state-dependent cell they take on a minimum path: on one netlist, SPEF and constraints of the top
@@ -427,7 +428,7 @@ while the scan enable is high, so that a timer leaves every gated register untim
 mode. Sign-off and the set's own timing read copies of the kit's sequential views without that
 condition, and an integrator who times the netlist in ``shift`` mode must do the same.
 
-The margin of the views is ``HANDOFF_VIEW_MARGIN`` in ``handoff.mk``, 3 ps. An
+The margin of the views is ``HANDOFF_VIEW_MARGIN`` in ``handoff.mk``, 5 ps. An
 integrator who times the block from its views must take it off every port slack. The report
 gives, for each group, the slack of the views, the same less the margin, sign-off's slack and the
 difference, and the verdict line names the margin.
@@ -437,7 +438,23 @@ the worst of the port paths among those. An output's paths end at the port and a
 input whose paths are nowhere the worst at their endpoints does not appear, so sign-off's figure
 for an input group is an upper bound, and a view that reads more than it is certainly more
 optimistic than sign-off. The report also names, for each mode and corner, the single port whose
-view slack exceeds its sign-off figure the most. Single ports do not fail the check.
+view slack exceeds its sign-off figure the most; on the set of release 1.1 that is at most 3.9 ps
+(``srv_rd_ready``, setup in ``shift`` mode at SS), inside the margin.
+
+A Liberty view gives an input a setup arc to the block's clock pin, which the model writes as the
+data delay less the clock latency at the capturing register plus its setup time. The constraints
+bound some inputs with ``set_max_delay -ignore_clock_latency``, under which sign-off counts no
+latency: ``apb_rst_n`` into ``clk`` in both modes, and in ``func`` mode every input timed against
+one of ``clk`` and ``apb_clk`` that reaches a register of the other (``scan_in[2]`` to
+``scan_in[5]`` into ``apb_clk``). The sessions that write the top's views raise each such arc, row by
+row, by the latest clock arrival, with the mode's late derate, at any register of the capturing
+clock that the input reaches, at the clock slew of the row. The arc is then at least the data delay
+and setup time that the bound limits: at SS ``apb_rst_n`` reads 364.8 ps of setup slack in the view
+against 431.4 ps in sign-off. An integrator who bounds these inputs as the project's constraints do
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``) reads them no more
+optimistically than sign-off. Their hold arcs to the capturing clock are left as the model wrote
+them, which require the input to change up to the clock latency after the edge; under the
+constraints these crossings have no hold check.
 
 .. table:: Files of each level, in ``build/handoff/vcu`` and ``build/handoff/vcu_tile``
 
@@ -559,9 +576,8 @@ Caveats
 * The constraints in ``constraints/`` source the sign-off command's helper
   ``/opt/signoff/sdc.tcl`` for the mean clock arrival. The constraints of the hand-off set do
   not.
-* The top's Liberty views cannot carry the bound of ``apb_rst_n`` into ``clk``, which ignores
-  clock latency, so in ``func`` mode they give that input 361 ps (ss), 272 ps (tt) and 221 ps (ff)
-  more setup slack than sign-off. An integrator who times the block from its views must time
-  ``apb_rst_n`` from the netlist and SPEF instead, or take that margin off its budget.
+* The arcs of inputs bounded without clock latency are raised in the top's views as told under
+  the hand-off timing above, and read up to 66.6 ps less setup slack than sign-off (``apb_rst_n`` at
+  SS). The first views of release 1.1 (9610e93) were not raised and read up to 482 ps more.
 * Up to release 1.0 the views and SPEF came from the flow's extraction, on which the top's worst
   port path (``scan_in[38]`` into ``u_tile_3``) read +12.1 ps against sign-off's +7.5 ps (run 41).

@@ -215,20 +215,101 @@ One port stays more optimistic in the views than in sign-off, ``apb_rst_n`` (up 
 at SS), whose bound into clk ignores clock latency, which a Liberty view cannot hold; single ports
 do not fail the check.
 
+Hold cells by class
+-------------------
+
+``make hold-chains`` (``scripts/hold_chains.py``) classes the hold delay cells of the routed top by
+the sinks that each reaches through further hold cells: a scan input first, then a register's D, a
+macro pin, buffers and inverters only, and other logic. On the final layout of the clean run of
+9610e93 (run 56), against the figures measured at release 1.0 (clean run of 470128d, with a chain
+counted by the sinks of its last cell):
+
+.. table:: Hold delay cells of the top by where their chains end (cells / chains)
+
+   ======================  ===============  ===============
+   class                   release 1.0      run 56, 9610e93
+   ======================  ===============  ===============
+   scan inputs             6,375 / 4,549    1,137 / 712
+   register D pins         4,342 / 1,808    5,021 / 2,278
+   macro pins              (in logic)       157 / 121
+   buffers and inverters   4,624 / 3,736    2,216 / 1,187
+   other logic             about 600        344 / 271
+   all                     16,392           8,875 / 4,569
+   ======================  ===============  ===============
+
+The chain order by clock leaf alone took the scan-input class from 6,375 to 1,154 cells on release
+1.0's netlists (see "Chain order"); the shares of the other changes in the buffer class, and the
+cause of the 679 more cells at register D pins, were not analysed. The tile's routed layout has no
+hold delay cells.
+
+The shift false path on the clock gates' enables
+------------------------------------------------
+
+The shift constraints leave out the hold checks of every clock gate's enable pin (0b81f5b), a false
+path inside clk and apb_clk. Its proof is now the gate enable check (4225d8a), ``make
+gate-enable-check``, part of ``make signoff`` and of CI. On the routed top that sign-off reads it
+traces the test enable of every ICGx gate back to the ``scan_en`` port through buffers and an even
+number of inverters only, reads from the kit's Liberty view that every gate master is a
+``latch_posedge_precontrol`` gate whose state table sets the latch whenever the clock is low and the
+test enable high, whatever the enable, and whose output is ``CLK & IQ``, and reads the case
+analysis of ``scan_en`` at 1 and the false path's pin list in the shift constraints. On the final
+layout of run 56::
+
+   gates 332, traced to scan_en without inversion 332
+   cells between the port and SE: 4: 62, 5: 115, 6: 112, 7: 43
+   PASS gate enables: 332 of 332 clock gates take scan_en on SE through buffers, 0 problems
+
+``make gate-enable-cases`` runs it on one good layout and ten bad ones (an odd number of inverters,
+a tie cell, an AND with another port, another port, no driver, two drivers, a gate whose latch
+follows the enable with the test enable high, no gate at all, ``scan_en`` held at 0, and a false
+path to other pins); it passed the good one and failed each bad one with its own problem.
+
+Hand-off views at bounds that ignore clock latency
+--------------------------------------------------
+
+The views that ``write_timing_model`` writes give each input a setup arc to the block's clock pin,
+computed as the data delay less the clock latency at the capturing register plus its setup time.
+Where the constraints bound an input with ``set_max_delay -ignore_clock_latency``, sign-off counts
+no latency, so such an arc reads the latency as extra slack: ``apb_rst_n`` into clk read 482 ps more
+setup slack than sign-off at SS in the first views of release 1.1, and the func-mode crossings of
+``scan_in[2]`` to ``scan_in[5]`` into apb_clk 114 ps more. The hand-off check compared only the
+worst slack of each port group and listed single ports as notes, so neither failed it.
+
+The view sessions now raise each such arc, row by row, by the latest clock arrival, with the mode's
+derates, at any register of the capturing clock that the input reaches, at the clock slew of the row
+(a03b0b3, cae7d3a): ``apb_rst_n`` into clk by 541 to 588 ps at SS, ``scan_in[2]`` to ``scan_in[5]``
+into apb_clk by 129 to 179 ps. The hand-off timing check now fails on any single port whose view,
+less the stated margin, reads more slack than sign-off, and the margin is 5 ps, since the views read
+up to 3.9 ps more than sign-off at a single port (``srv_rd_ready`` setup in shift mode at SS). Run
+on the views of 9610e93 with the margin of 3 ps, the check failed four sets::
+
+   FAIL vcu func_ss Liberty: 6 ports read more slack than sign-off after the margin: apb_rst_n setup
+     913.2 less 3 against 431.4; scan_in[2] setup 4195.4 less 3 against 4081.3; ...
+   FAIL vcu shift_ss Liberty: 1 ports read more slack than sign-off after the margin: srv_rd_ready
+     setup 7632.4 less 3 against 7628.5
+
+``make handoff`` of cae7d3a on the build of runs 55 and 56 rewrote the top's six views and passed::
+
+   PASS hand-off timing: 0 problems, views held to sign-off with a margin of 5 ps
+
+``apb_rst_n`` now reads 364.8 ps of setup slack in the views at SS against sign-off's 431.4, 66.6 ps
+less, since the arrival with late derates is more than the latency that the model took off.
+``make handoff-check`` passed its 39 items on the new set.
+
 Open
 ----
 
 The spine's global route ends with 46 tracks of overflow after three rounds of relief, against 1 in
-the run of 331fbf2, since the placement in which the placer undoes its own timing repairs puts more
-cells into the spine's full gcells. Every east-west cut of the spine holds at most 47.8% of its
-usable tracks and the detailed router leaves 0 violations, so the overflow is local; it stays in
-``signoff/pending``, as does the placement stage's estimate of -26.9 ps at ``ray_ready``, which
-routing and repair take to +11.8 ps. The relief loop's limit of three rounds is release 1.0's,
-kept because the wider relief of attempt 1 made the overflow worse.
+the run of 331fbf2. Every overflowing gcell of run 56's final route (``reports/10_gcells.csv``) is
+over its adjusted capacity by one track, 45 of them on M2, M4 and M6, and all lie in one strip at
+x = 70 to 76 um, y = 52 to 75 um: the east-west corridor below the third vertex SRAM from the west
+(``u_feed.u_vertex_buffer.g_memory[0].u_high``, x = 59.4 to 76.2 um), just west of its east edge.
+The likely cause, not tested, is that the wires that pass below the SRAM group there cannot yet turn
+north into the channel east of it. Every east-west cut of the spine holds at most 47.8% of its usable tracks and
+the detailed router leaves 0 violations. The relief loop blocks placement around full gcells, which
+moves cells but not wires that only pass through, and its rounds raised the overflow (33, 37, 59,
+46); its limit of three rounds is release 1.0's. A cure would change the floorplan of the corridor,
+which this release leaves as it is. The overflow stays in ``signoff/pending``, as does the placement
+stage's estimate of -26.9 ps at ``ray_ready``, which routing and repair take to +11.8 ps.
 
-The shift constraints leave out the hold checks of every clock gate's enable (0b81f5b), on the
-ground that each gate's test enable takes ``scan_en`` and the kit's gates are
-``latch_posedge_precontrol``, so the gated clock follows the clock whatever the enable does while
-``scan_en`` is high. Sign-off notes this false path inside clk as in need of the project's proof or
-assertion, and neither has been written yet: no check traces each gate's test enable to the
-``scan_en`` port, and the locked testbench holds no assertion on it.
+The SRAM has only a typical view, so every figure that rests on its timing or power is an estimate.

@@ -636,6 +636,20 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0
      - 14,162.0 (cell classes)
      - Release 1.1: power and area recovery of the top
+   * - 57
+     - cae7d3a
+     - vcu
+     - the build of runs 55 and 56, no layout stage rebuilt: gate enable check PASS (332 of 332 gates),
+       top's views rewritten with raised arcs where bounds ignore clock latency, hand-off timing PASS
+       with a margin of 5 ps at every group and port, hand-off check PASS (39 items); 8,875 hold
+       cells by class (d2ba7df)
+     - +12.9 sign-off
+     - 0
+     - +7.6 sign-off
+     - 46 (33, 37, 59, 46)
+     - 0
+     - 14,162.0 (cell classes)
+     - Release 1.1: power and area recovery of the top
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
