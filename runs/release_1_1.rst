@@ -296,6 +296,11 @@ on the views of 9610e93 with the margin of 3 ps, the check failed four sets::
 less, since the arrival with late derates is more than the latency that the model took off.
 ``make handoff-check`` passed its 39 items on the new set.
 
+A weakness of the check remains: its span test adds the clock's early insertion to every setup arc,
+the raised ones too, which counts the latency twice for them. ``apb_rst_n``'s arc into clk spans
+690.4 ps of the 709 ps period in func mode at SS, so a build with 19 ps more latency at that register
+would fail the test with no real miss.
+
 Open
 ----
 
