@@ -296,10 +296,11 @@ on the views of 9610e93 with the margin of 3 ps, the check failed four sets::
 less, since the arrival with late derates is more than the latency that the model took off.
 ``make handoff-check`` passed its 39 items on the new set.
 
-A weakness of the check remains: its span test adds the clock's early insertion to every setup arc,
-the raised ones too, which counts the latency twice for them. ``apb_rst_n``'s arc into clk spans
-690.4 ps of the 709 ps period in func mode at SS, so a build with 19 ps more latency at that register
-would fail the test with no real miss.
+The check's span test added the clock's early insertion to every setup arc, the raised ones too,
+which counted the latency twice for them: ``apb_rst_n``'s arc into clk spanned 690.4 ps of the
+709 ps period in func mode at SS, 19 ps short of a failure with no real miss. The check now reads
+the raised arcs from the view sessions' logs and adds no insertion to them, and the longest span
+into clk at SS is again 390.8 ps (``vtx_wr_data[124]``), as before the arcs were raised.
 
 Open
 ----

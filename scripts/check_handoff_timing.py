@@ -179,9 +179,25 @@ def table_value(table, templates, load):
     return row[below] + share * (row[above] - row[below])
 
 
-def check_liberty(path, mode, periods, load):
+# the setup arcs that a view session raised by the capturing clock's arrival, from its log
+def raised_arcs(log):
+    if not log.exists():
+        raise CheckError(f"{log} is missing")
+    raised = set()
+    for line in log.read_text().splitlines():
+        if line.startswith("view: "):
+            match = re.fullmatch(r"view: setup arcs of (\S+) to (\S+) raised by -?[0-9.]+ to -?[0-9.]+ ps", line)
+            if not match:
+                raise CheckError(f"{log}: unread line {line!r}")
+            raised.add((match.group(1), match.group(2)))
+    return frozenset(raised)
+
+
+def check_liberty(path, mode, periods, load, raised=frozenset()):
     """Problems of a hand-off view: arcs of scan_en in the functional mode, and clock arcs that do not fit
-    the period once the block's own clock insertion is taken off. Returns them with the figures found."""
+    the period once the block's own clock insertion is taken off. A setup arc that the view session raised by
+    the clock's arrival (raised, a set of pin and clock) already holds the insertion, which is then not added
+    again. Returns them with the figures found."""
     if not path.exists():
         raise CheckError(f"{path} is missing")
     library = liberty_groups(path.read_text())
@@ -215,7 +231,8 @@ def check_liberty(path, mode, periods, load):
                 continue
             early, late = figures[related]["insertion"]
             if kind.startswith("setup"):
-                spans = [table_value(table, templates, load) + early
+                added = 0.0 if (pin[1], related) in raised else early
+                spans = [table_value(table, templates, load) + added
                          for table in timing[4] if table[0] in CONSTRAINT_TABLES]
             elif kind.endswith("edge"):
                 spans = [table_value(table, templates, load) - late
@@ -330,7 +347,8 @@ def check_set(level, stem, arguments, lines, rows, notes, failures):
 
     mode = stem.split("_")[0]
     periods, load = sdc_settings(arguments.handoff / level / f"{level}_{stem}.sdc")
-    problems, clocks = check_liberty(arguments.handoff / level / f"{level}_{stem}.lib", mode, periods, load)
+    problems, clocks = check_liberty(arguments.handoff / level / f"{level}_{stem}.lib", mode, periods, load,
+                                     raised_arcs(arguments.logs / f"{level}_{stem}_views.log"))
     for clock, found in sorted(clocks.items()):
         notes.append(f"{stem} Liberty: {clock} minimum period {found['period']:.1f} ps, insertion "
                      f"{found['insertion'][0]:.1f} to {found['insertion'][1]:.1f} ps, longest arc beyond it "
