@@ -288,7 +288,8 @@ on the views of 9610e93 with the margin of 3 ps, the check failed four sets::
    FAIL vcu shift_ss Liberty: 1 ports read more slack than sign-off after the margin: srv_rd_ready
      setup 7632.4 less 3 against 7628.5
 
-``make handoff`` of cae7d3a on the build of runs 55 and 56 rewrote the top's six views and passed::
+``make handoff`` of cae7d3a on the build of runs 55 and 56 rewrote the top's six views and passed,
+and that of 4151ad2 (below) redid only the timing report and the manifest::
 
    PASS hand-off timing: 0 problems, views held to sign-off with a margin of 5 ps
 

@@ -637,7 +637,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 14,162.0 (cell classes)
      - Release 1.1: power and area recovery of the top
    * - 57
-     - cae7d3a
+     - cae7d3a, 4151ad2
      - vcu
      - the build of runs 55 and 56, no layout stage rebuilt: gate enable check PASS (332 of 332 gates),
        top's views rewritten with raised arcs where bounds ignore clock latency, hand-off timing PASS
