@@ -293,6 +293,12 @@ and that of 4151ad2 (below) redid only the timing report and the manifest::
 
    PASS hand-off timing: 0 problems, views held to sign-off with a margin of 5 ps
 
+Running the gate enable check at cae7d3a on that build ran the top's flow again from the floorplan,
+since the hook file that the flow reads had changed (the new hook is called only by the view
+sessions). It wrote an ``11_finish.odb``, ``final.def`` and ``final.v`` bit for bit equal to those of
+run 56 (SHA-256 a8600142..., 4a10bcec..., fffe8023...), which the hand-off's input sums confirmed,
+so the flow repeats exactly and run 56's sign-off stands for that layout.
+
 ``apb_rst_n`` now reads 364.8 ps of setup slack in the views at SS against sign-off's 431.4, 66.6 ps
 less, since the arrival with late derates is more than the latency that the model took off.
 ``make handoff-check`` passed its 39 items on the new set.
