@@ -317,8 +317,11 @@ the run of 331fbf2. Every overflowing gcell of run 56's final route (``reports/1
 over its adjusted capacity by one track, 45 of them on M2, M4 and M6, and all lie in one strip at
 x = 70 to 76 um, y = 52 to 75 um: the east-west corridor below the third vertex SRAM from the west
 (``u_feed.u_vertex_buffer.g_memory[0].u_high``, x = 59.4 to 76.2 um), just west of its east edge.
-The likely cause, not tested, is that the wires that pass below the SRAM group there cannot yet turn
-north into the channel east of it. Every east-west cut of the spine holds at most 47.8% of its usable tracks and
+On the final global route of run 56, 579 nets cross that gcell column within the strip on M2, M4
+and M6 (``scripts/guide_crossings.py`` on ``10_global_route.guide``): 533 stay below the SRAMs, 314
+of them ending before x = 92.2 um where the next SRAM pair begins, and 46 turn north. The strip is
+filled by the traffic of the logic below the vertex SRAMs rather than by wires turning into the
+channel between them. Every east-west cut of the spine holds at most 47.8% of its usable tracks and
 the detailed router leaves 0 violations. The relief loop blocks placement around full gcells, which
 moves cells but not wires that only pass through, and its rounds raised the overflow (33, 37, 59,
 46); its limit of three rounds is release 1.0's. A cure would change the floorplan of the corridor,
