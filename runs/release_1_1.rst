@@ -204,16 +204,17 @@ and a half hours::
    SIGNOFF PASS vcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The top read setup +12.9 ps at SS and hold +7.6 ps at FF, ``power_mw`` 156.36 and ``cell_area_um2``
-14,162. ``make handoff`` on the same build held the set to sign-off::
+14,162. The first ``make handoff`` on the same build, with the hand-off scripts of 9610e93, held the
+set to sign-off::
 
    PASS hand-off timing: 0 problems, views held to sign-off with a margin of 3 ps
 
 and ``make handoff-check`` passed its 39 items, among them the cell references of both netlists.
 The netlist under the set's constraints came within 0.1 ps of the project's constraints at every
 port group, and the views, less the margin, lay 2.4 to 4.1 ps below sign-off's slack in every group.
-One port stays more optimistic in the views than in sign-off, ``apb_rst_n`` (up to 482 ps of setup
-at SS), whose bound into clk ignores clock latency, which a Liberty view cannot hold; single ports
-do not fail the check.
+One port read more optimistically in those views than in sign-off, ``apb_rst_n`` (up to 482 ps of
+setup at SS), whose bound into clk ignores clock latency, and single ports did not fail the check;
+both are mended below ("Hand-off views at bounds that ignore clock latency").
 
 Hold cells by class
 -------------------
@@ -308,6 +309,36 @@ which counted the latency twice for them: ``apb_rst_n``'s arc into clk spanned 6
 709 ps period in func mode at SS, 19 ps short of a failure with no real miss. The check now reads
 the raised arcs from the view sessions' logs and adds no insertion to them, and the longest span
 into clk at SS is again 390.8 ps (``vtx_wr_data[124]``), as before the arcs were raised.
+
+Clean sign-off of the release commit
+------------------------------------
+
+``make signoff`` of eda3bc8, which holds every script change above, from a fresh clone into an empty
+build folder beside the locked limits, took 2 hours 22 minutes (runs 58 and 59)::
+
+   PASS top-signoff 7406 s
+   PASS tile-signoff 1265 s
+   PASS scan-check 167 s
+   PASS reset-check 2 s
+   PASS floorplan-check 13 s
+   PASS vt-check 5 s
+   PASS flat-timing-check 115 s
+   PASS gate-enable-check 22 s
+   SIGNOFF PASS vcu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its top's ``11_finish.odb``, ``final.def`` and ``final.v`` are bit for bit those of run 56, and its
+figures those of runs 55 and 56: top setup +12.9 ps at SS (0.012888 ns), hold +7.6 ps at FF
+(0.007565 ns), ``power_mw`` 156.36, ``cell_area_um2`` 14,162, tile setup +16.8 ps and hold +11.3 ps;
+the ``runs/signoff.csv`` that it recorded is the committed one. The spine's relief read 33, 37, 59,
+46 again. ``make handoff`` on that build (run 60) passed::
+
+   PASS hand-off timing: 0 problems, views held to sign-off with a margin of 5 ps
+
+and ``make handoff-check`` passed its 39 items. The manifest names eda3bc8 with a clean working tree.
+Its Liberty views, LEFs, netlists and constraints have the checksums of the set of run 57; the GDS
+and SPEF files differ, and the SPEF headers differ in their ``*DATE`` line (the rest of those files
+was not compared).
 
 Open
 ----

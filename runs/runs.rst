@@ -651,5 +651,40 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 14,162.0 (cell classes)
      - Release 1.1: power and area recovery of the top
 
+   * - 58
+     - eda3bc8
+     - vcu_tile
+     - clean make signoff of the release 1.1 commit from a fresh clone; SIGNOFF PASS
+     - met
+     - 0
+     - met
+     -
+     - 0
+     - 3,196.6
+     - Release 1.1: power and area recovery of the top
+   * - 59
+     - eda3bc8
+     - vcu
+     - same run; SIGNOFF PASS, every own check passing with the gate enable check; the layout bit for
+       bit that of run 56; hand-off and its check pass on the build (run 60)
+     - +12.9 sign-off
+     - 0
+     - +7.6 sign-off
+     - 46 (33, 37, 59, 46)
+     - 0
+     - 14,162.0 (cell classes)
+     - Release 1.1: power and area recovery of the top
+   * - 60
+     - eda3bc8
+     - vcu
+     - make handoff and make handoff-check on the build of runs 58 and 59
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.1: power and area recovery of the top
+
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
