@@ -336,9 +336,9 @@ the ``runs/signoff.csv`` that it recorded is the committed one. The spine's reli
    PASS hand-off timing: 0 problems, views held to sign-off with a margin of 5 ps
 
 and ``make handoff-check`` passed its 39 items. The manifest names eda3bc8 with a clean working tree.
-Its Liberty views, LEFs, netlists and constraints have the checksums of the set of run 57; the GDS
-and SPEF files differ, and the SPEF headers differ in their ``*DATE`` line (the rest of those files
-was not compared).
+Its Liberty views, LEFs, netlists and constraints have the checksums of the set of run 57. The SPEF
+files differ from those of run 57 in their ``*DATE`` line alone, and the top's GDS in 2,640 of its
+bytes, which were not analysed further.
 
 Open
 ----
