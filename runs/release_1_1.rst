@@ -327,7 +327,8 @@ build folder beside the locked limits, took 2 hours 22 minutes (runs 58 and 59):
    SIGNOFF PASS vcu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS vcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its top's ``11_finish.odb``, ``final.def`` and ``final.v`` are bit for bit those of run 56, and its
+Its top's ``11_finish.odb``, ``final.def`` and ``final.v`` are bit for bit those of run 56, the
+tile's ``12_finish.odb``, ``final.def`` and ``final.v`` those of run 55, and its
 figures those of runs 55 and 56: top setup +12.9 ps at SS (0.012888 ns), hold +7.6 ps at FF
 (0.007565 ns), ``power_mw`` 156.36, ``cell_area_um2`` 14,162, tile setup +16.8 ps and hold +11.3 ps;
 the ``runs/signoff.csv`` that it recorded is the committed one. The spine's relief read 33, 37, 59,
