@@ -257,7 +257,7 @@ The floorplan scripts round the tile to the row (0.27 um) and site (0.054 um) gr
 Spine
 ~~~~~
 
-The SRAM is 16.72 um wide and 84 um tall with all of its pins on the left edge on M4, so the SRAMs stand upright in R0 or MY with their pins facing the logic they serve. An SRAM blocks M1 to M4 and the tiles block M1 to M6, so an east-west wire can pass an SRAM group only on M6 over it, or on M2, M4 and M6 in the cell rows above and below it. A spine of 104 um would leave the least 10 um of rows above and below every SRAM (84 + 2 x 10). The first global routes at 105.84 um overflowed in the rows below the eastern vertex SRAM pair, where the survivor bus of tile 4, the broadcast to tile 4 and the feeder's own wires meet the channel's mouth, so the spine is |spine|, the last height on the grid that keeps the channels between tiles (|channel|) within the 12 um allowed. The SRAMs keep the least 10 um of rows to the north, and the other 22 um lie south of them, where the overflow was. A soft placement blockage keeps cells out of the rows just east of that channel's mouth, so that they are left to the wires. M7 is vertical and M8 and M9 carry power, so no other layer runs east-west in the spine.
+The SRAM is 16.72 um wide and 84 um tall with all of its pins on the left edge on M4, so the SRAMs stand upright in R0 or MY with their pins facing the logic they serve. An SRAM blocks M1 to M4 and the tiles block M1 to M6, so an east-west wire can pass an SRAM group only on M6 over it, or on M2, M4 and M6 in the cell rows above and below it. A spine of 104 um would leave the least 10 um of rows above and below every SRAM (84 + 2 x 10). The first global routes at 105.84 um overflowed in the rows below the eastern vertex SRAM pair, where the survivor bus of tile 4, the broadcast to tile 4 and the feeder's own wires meet the channel's mouth, so the spine is |spine|, the last height on the grid that keeps the channels between tiles (|channel|) within the 12 um allowed. The SRAMs keep the least 10 um of rows to the north, and the other 22 um lie south of them, where the overflow was. A soft placement blockage keeps cells out of the rows just east of that channel's mouth, so that they are left to the wires. Global placement swells cells where its trial routes overflow and aims at 90% of each gcell's tracks, because the clock tree, hold repair and the buffers on routed wires fill the rows below the vertex SRAMs further. M7 is vertical and M8 and M9 carry power, so no other layer runs east-west in the spine.
 
 From west to east the spine holds
 

@@ -544,7 +544,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - met
      - 0
      - met
-     - 
+     -
      - 0
      - 3,196.6
      - Release 1.1: power and area recovery of the top
@@ -566,7 +566,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - met
      - 0
      - met
-     - 
+     -
      - 0
      - 3,196.6
      - Release 1.1: power and area recovery of the top
@@ -588,7 +588,7 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - met
      - 0
      - met
-     - 
+     -
      - 0
      - 3,196.6
      - Release 1.1: power and area recovery of the top
@@ -685,6 +685,72 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      -
      - Release 1.1: power and area recovery of the top
+   * - 61
+     - trial on 2f0a889
+     - vcu
+     - A1: placer aims at 90% of the tracks; GDS
+     - -34.2 placed, +11.0 flow
+     - 0
+     - +6.3 flow
+     - 0 (5, 3, 4, 0)
+     - 0 router
+     - 14,289.2 (own cells)
+     - Spine overflow: the placer's routability aim
+   * - 62
+     - trial on 2f0a889
+     - vcu
+     - A2: aims at 85%; relief rounds
+     - -54.3 placed
+     - -221
+     -
+     - 2 (2, 3, 1, 2)
+     -
+     -
+     - Spine overflow: the placer's routability aim
+   * - 63
+     - trial on 2f0a889
+     - vcu
+     - A3: A1 and a partial blockage below the inner vertex pair; stopped in the relief
+     - +5.6 placed
+     - 0
+     -
+     - 9, 5, 3 (stopped)
+     -
+     -
+     - Spine overflow: the placer's routability aim
+   * - 64
+     - trial on 2f0a889
+     - vcu
+     - A4: the partial blockage to the eastern pair, without A1; relief rounds
+     - -14.8 placed
+     - -15
+     -
+     - 2 (4, 3, 7, 2)
+     -
+     -
+     - Spine overflow: the placer's routability aim
+   * - 65
+     - trial on 2f0a889
+     - vcu
+     - A5: A4 and A1; relief rounds
+     - -16.0 placed
+     - -16
+     -
+     - 4 (5, 4, 4, 4)
+     -
+     -
+     - Spine overflow: the placer's routability aim
+   * - 66
+     - trial on 2f0a889
+     - vcu
+     - layout of run 61, sign-off's slack and electrical checks alone, both PASS
+     - +16.3 sign-off
+     - 0
+     - +2.4 sign-off
+     - 0
+     - 0 router
+     - 14,289.2 (own cells)
+     - Spine overflow: the placer's routability aim
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".
