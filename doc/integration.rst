@@ -139,21 +139,21 @@ of the top. It is the project's own analysis (``make tile-workload-power``), not
    part                          sign-off    on the      activity
                                              workload
    ============================  ==========  ==========  ==========================================
-   top cells (spine logic,       42.08 mW    42.08 mW    top workload
+   top cells (spine logic,       42.77 mW    42.77 mW    top workload
    clock tree, buffers)
-   eight SRAMs, from the view    31.60 mW    31.60 mW    top workload
+   eight SRAMs, from the view    31.61 mW    31.61 mW    top workload
    eight SRAMs, added            16.00 mW    16.00 mW    2.0 mW each, the sign-off configuration's
    eight tiles                   66.69 mW    49.17 mW    sign-off: tile testbench's edge cases,
                                                          8.336 mW a tile; workload: 6.146 mW a tile
                                                          on average
-   block                         156.37 mW   138.85 mW
+   block                         157.07 mW   139.55 mW
    ============================  ==========  ==========  ==========================================
 
 On the workload each tile draws 26% less than its sign-off figure, and the block 17.5 mW less. The
 top cells and the SRAM views are the sums of the top sign-off's instance power in the clean run of
-9610e93 (run 56). The tiles on the workload were computed on the routed tile of b899808, which is
-the same tile as that of 9610e93, since no tile input changed between them, and the tile's sign-off
-figure is that of run 55.
+8a00d44 (run 68). The tiles on the workload were computed on the routed tile of b899808, which is
+the same tile as that of 8a00d44, since no tile input changed between them, and the tile's sign-off
+figure is that of run 67.
 
 The analysis simulates the workload run of the top testbench, with the top in RTL and the routed
 tile netlist (``build/vcu_tile/final.v``) in all eight instances, and records the activity of every

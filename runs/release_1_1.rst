@@ -360,4 +360,8 @@ moves cells but not wires that only pass through, and its rounds raised the over
 which this release leaves as it is. The overflow stays in ``signoff/pending``, as does the placement
 stage's estimate of -26.9 ps at ``ray_ready``, which routing and repair take to +11.8 ps.
 
+The overflow was taken up after this run: with the placer's routability aim at 90% of each gcell's
+tracks the relief loop ends at 0, and the clean sign-off of 8a00d44 (runs 67 to 69) replaced runs 58
+to 60 as release 1.1's (run record "Spine overflow: the placer's routability aim").
+
 The SRAM has only a typical view, so every figure that rests on its timing or power is an estimate.

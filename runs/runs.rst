@@ -751,6 +751,39 @@ last column give the reports and the reasoning. An empty cell was not measured i
      - 0 router
      - 14,289.2 (own cells)
      - Spine overflow: the placer's routability aim
+   * - 67
+     - 8a00d44
+     - vcu_tile
+     - clean make signoff from a fresh clone; SIGNOFF PASS, tile layout bit for bit that of run 58
+     - met
+     - 0
+     - met
+     -
+     - 0
+     - 3,196.6
+     - Spine overflow: the placer's routability aim
+   * - 68
+     - 8a00d44
+     - vcu
+     - same run; SIGNOFF PASS with every own check passing; layout bit for bit that of run 61
+     - +16.3 sign-off
+     - 0
+     - +2.4 sign-off
+     - 0 (5, 3, 4, 0)
+     - 0
+     - 14,289.2 (own cells)
+     - Spine overflow: the placer's routability aim
+   * - 69
+     - 8a00d44
+     - vcu
+     - make handoff and make handoff-check on the build of runs 67 and 68, both PASS (39 items)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Spine overflow: the placer's routability aim
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".

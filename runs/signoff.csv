@@ -5,19 +5,19 @@ vcu,bench_burst48_block_cycles,12
 vcu,bench_burst_block_cycles,9
 vcu,bench_latency_cycles,18
 vcu,bench_latency_port_cycles,31
-vcu,cell_area_um2,14162
+vcu,cell_area_um2,14289.2
 vcu,core_area_um2,51409.1
 vcu,die_area_um2,98035.9
-vcu,excepted_endpoints,495
+vcu,excepted_endpoints,499
 vcu,exceptions,11
-vcu,hold_slack_ns,0.007565
+vcu,hold_slack_ns,0.002385
 vcu,max_delays_ns,20.418
 vcu,period_ns,0.709
-vcu,power_mw,156.365
-vcu,setup_slack_ns,0.012888
+vcu,power_mw,157.071
+vcu,setup_slack_ns,0.01632
 vcu,synth_cells,61490
-vcu,timed_endpoints,92036
-vcu,wire_length_um,1.26224e+06
+vcu,timed_endpoints,92038
+vcu,wire_length_um,1.23753e+06
 vcu_tile,bench_tile_block_cycles,9
 vcu_tile,bench_tile_latency_cycles,8
 vcu_tile,cell_area_um2,3196.59

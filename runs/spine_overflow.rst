@@ -104,5 +104,46 @@ The loop ends at 0 in its last round, so no round is left to spare. Its limit of
 release 1.0's and was not raised, because a further round is another draw of one-track overflows
 in the same places rather than a step towards zero, as the rounds of A2, A4 and A5 show.
 
-Not checked here: power and the other sign-off checks of A1's layout, which the clean run of the
-commit gives.
+Clean sign-off
+--------------
+
+``make signoff`` of 8a00d44 from a fresh clone into an empty build folder rebuilt both levels. The
+tile came out bit for bit as in run 58 and the top as in run 61, with the same relief history
+(5, 3, 4, 0). Sign-off gave SIGNOFF PASS for the tile (run 67, 27 checks) and for the top (run 68,
+29 checks), and the scan shift, reset, floorplan, Vt mix, flat timing and gate enable checks of the
+run passed. ``make handoff`` and ``make handoff-check`` passed on that build (run 69).
+
+.. code-block:: text
+
+   SIGNOFF PASS vcu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... cell_area_um2=14289 ... power_mw=157.07 period_ns=0.709 setup_slack_ns=0.01632 hold_slack_ns=0.002385
+   PASS hand-off check: 39 items
+
+.. list-table:: Top before and after
+   :header-rows: 1
+
+   * - figure
+     - run 59 (eda3bc8)
+     - run 68 (8a00d44)
+   * - spine overflow, fresh route and relief rounds
+     - 33, 37, 59, 46
+     - 5, 3, 4, 0
+   * - setup at SS, sign-off
+     - +12.9 ps
+     - +16.3 ps
+   * - hold, sign-off
+     - +7.6 ps
+     - +2.4 ps
+   * - block power at TT
+     - 156.4 mW
+     - 157.1 mW (top's own cells 42.8)
+   * - top's own cells and area
+     - 86,767, 14,162.0 um\ :sup:`2`
+     - 89,815, 14,289.2 um\ :sup:`2`
+   * - hold delay cells (``make hold-chains``)
+     - 8,875
+     - 8,230 (933 at scan inputs, 4,004 at register D pins)
+   * - placement stage's estimate
+     - -26.9 ps
+     - -34.2 ps
