@@ -67,7 +67,7 @@
       "tests/cases/cull_cases.hex",
       "tests/cases/error_stream.hex"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
@@ -77,7 +77,9 @@
       "+test=enables",
       "+test=errors",
       "+test=rays_early",
-      "+test=burst"
+      "+test=burst",
+      "+test=vertex_depth",
+      "+test=port_rate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -443,6 +443,12 @@ The reference model computes x' and y' with unbounded integers, applies the fram
                                          pause of the decoder mid-stream
    ``vcu_tb +test=burst``                48, 0, 0, 0 survivors per block in every tile, FIGURE
                                          ``block_cycles``
+   ``vcu_tb +test=vertex_depth``         no ray record sent, ``vtx_wr_ready`` high through the 504 rows
+                                         of 56 blocks, good and with reserved indices, FIGURE
+                                         ``vertex_rows_before_stop``
+   ``vcu_tb +test=port_rate``            block period at the survivor port with ``srv_rd_ready`` high, at
+                                         one record a tile a cycle, 36, 0, 0, 0 and 48, 0, 0, 0, FIGURE
+                                         ``port_block_cycles``
    ``vcu_tile_tb +test=edges``           permutations 0 to 7, exact zeros, extreme operands, the origin
                                          case y = 20, Ox = 25, Oy = 15, Sx = 0, kz = 0
    ``vcu_tile_tb +test=random``          random rays and vertices against the model

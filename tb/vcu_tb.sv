@@ -1867,6 +1867,142 @@ module vcu_tb;
     run_burst(48, "burst48_block_cycles");
   endtask
 
+  // vertex port depth
+  // With no ray record sent the feeder reads nothing, so the port must take the 2 x 28 whole blocks that the
+  // buffers hold before vtx_wr_ready falls; rows of the next block may then wait in the write queue.
+  localparam int BUFFERED_ROWS = 2 * RING_SLOTS * ROWS_PER_BLOCK;
+  localparam int DEPTH_BLOCKS = 2 * RING_SLOTS + 4;
+
+  bit depth_watch = 1'b0;
+  int depth_rows = 0;
+  int depth_refused_at = -1;
+
+  // rows taken while the watch is on, and the count of rows taken when the port first refused one
+  always @(posedge clk) begin
+    if (depth_watch && vtx_wr_valid) begin
+      if (vtx_wr_ready === 1'b1) begin
+        depth_rows++;
+      end else if (depth_refused_at < 0) begin
+        depth_refused_at = depth_rows;
+      end
+    end
+  end
+
+  // Every third block of the second pass carries the reserved index, which takes a slot like any other.
+  task automatic run_vertex_depth(bit malformed, string figure);
+    read_mode = READ_ALWAYS;
+    while (vtx_wr_valid || vertex_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    depth_rows = 0;
+    depth_refused_at = -1;
+    depth_watch = 1'b1;
+    ray_hold = 1'b1;
+    for (int n = 0; n < DEPTH_BLOCKS; n++) begin
+      send_bundle(bundles.light_bundle());
+      if (malformed && n % 3 == 2) begin
+        for (int r = 0; r < ROWS_PER_BLOCK; r++) begin
+          vertex_queue[vertex_queue.size() - ROWS_PER_BLOCK + r][ROW_BLOCK_LSB +: BLOCK_BITS] = BLOCK_RESERVED;
+        end
+        for (int k = 0; k < TILES; k++) begin
+          ray_queue[ray_queue.size() - TILES + k][RAY_ID_LSB +: RAY_ID_BITS] = '1;
+        end
+      end
+    end
+    wait_cycles(DEPTH_BLOCKS * ROWS_PER_BLOCK + 100);
+    $display("FIGURE %s %0d", figure, depth_refused_at);
+    if (depth_refused_at < 0 || vtx_wr_ready !== 1'b0) begin
+      fail($sformatf("vtx_wr_ready still high after %0d rows with no ray record sent", depth_rows));
+    end else if (depth_refused_at < BUFFERED_ROWS) begin
+      fail($sformatf("vtx_wr_ready fell after %0d rows with no ray record sent, against the %0d rows of %0d blocks",
+                     depth_refused_at, BUFFERED_ROWS, 2 * RING_SLOTS));
+    end
+    depth_watch = 1'b0;
+    ray_hold = 1'b0;
+    wait_sent(40000);
+    wait_quiet(40000);
+    check_quiet();
+  endtask
+
+  task automatic test_vertex_depth();
+    run_vertex_depth(1'b0, "vertex_rows_before_stop");
+    run_vertex_depth(1'b1, "malformed_rows_before_stop");
+  endtask
+
+  // survivor port rate
+  // The block period is measured where records leave the east port, with srv_rd_ready high, so that a cycle
+  // lost at the port shows before the lists fill.
+  localparam int RATE_BLOCKS = 240;
+  localparam int RATE_SKIP = 40;
+
+  bit rate_watch = 1'b0;
+  int rate_records = 0;
+  longint rate_record_cycle [$];
+
+  // the cycle at which each record is read, in order
+  always @(posedge clk) begin
+    if (rate_watch && srv_rd_valid === 1'b1 && srv_rd_ready) begin
+      for (int s = 0; s < RECORDS_PER_ROW; s++) begin
+        if (srv_rd_data[RECORD_BITS*s +: RECORD_BITS] != RECORD_EMPTY) begin
+          rate_record_cycle.push_back(cycle);
+          rate_records++;
+        end
+      end
+    end
+  end
+
+  // Blocks 0, 4, 8 ... give every tile `first` survivors and the others `rest`.
+  task automatic run_port_rate(input int first, input int rest, input string figure);
+    int group_records;
+    int bound;
+    int from;
+    int to;
+    real block_cycles;
+    bundle_t bundle;
+    group_records = TILES * (first + 3 * rest);
+    bound = (first + 3 * rest + 3) / 4 > BEATS ? (first + 3 * rest + 3) / 4 : BEATS;
+    read_mode = READ_ALWAYS;
+    rate_record_cycle.delete();
+    rate_records = 0;
+    rate_watch = 1'b1;
+
+    // The vertex buffers fill first, so that the feeder runs at its full rate from the start.
+    ray_hold = 1'b1;
+    for (int n = 0; n < RATE_BLOCKS; n++) begin
+      bundle = bundles.burst_bundle(n % 4 == 0 ? first : rest);
+      if ($countones(survivor_mask(bundle.vertices, bundle.rays[0 +: RAY_BITS])) != (n % 4 == 0 ? first : rest)) begin
+        fail($sformatf("the pattern does not give %0d, %0d, %0d, %0d", first, rest, rest, rest));
+      end
+      send_bundle(bundle);
+    end
+    wait_cycles(60 * ROWS_PER_BLOCK);
+    ray_hold = 1'b0;
+    wait_sent(40000);
+    wait_quiet(40000);
+    rate_watch = 1'b0;
+
+    if (rate_records != group_records * RATE_BLOCKS / 4) begin
+      fail($sformatf("%0d records read at the port against %0d", rate_records, group_records * RATE_BLOCKS / 4));
+    end else begin
+      from = group_records * RATE_SKIP / 4;
+      to = group_records * (RATE_BLOCKS - RATE_SKIP) / 4;
+      block_cycles = real'(rate_record_cycle[to] - rate_record_cycle[from]) / real'(RATE_BLOCKS - 2 * RATE_SKIP);
+      $display("FIGURE %s %0.2f", figure, block_cycles);
+      if (block_cycles > real'(bound) + 0.05) begin
+        fail($sformatf("at the survivor port a block of the %0d, %0d, %0d, %0d pattern every %0.2f cycles against %0d",
+                       first, rest, rest, rest, block_cycles, bound));
+      end
+    end
+    check_quiet();
+  endtask
+
+  // one record a tile a cycle, the largest promised burst, and the 48, 0, 0, 0 pattern
+  task automatic test_port_rate();
+    run_port_rate(BEATS, BEATS, "port_block_cycles");
+    run_port_rate(4 * BEATS < TRIANGLES ? 4 * BEATS : TRIANGLES, 0, "port_burst_block_cycles");
+    run_port_rate(48, 0, "port_burst48_block_cycles");
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1905,6 +2041,8 @@ module vcu_tb;
       "errors": test_errors();
       "rays_early": test_rays_early();
       "burst": test_burst();
+      "vertex_depth": test_vertex_depth();
+      "port_rate": test_port_rate();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
