@@ -14,7 +14,7 @@ VCU_TILE_TB := $(call design_list,vcu_tile,["bench"]["files"])
 
 # a run is its plusargs joined by commas, the way the sign-off names it
 VCU_RUNS ?= test=workload test=backpressure test=core_reset test=apb_reset test=apb_core_reset test=enables \
-	test=errors test=rays_early test=burst
+	test=errors test=rays_early test=burst test=vertex_depth test=port_rate
 VCU_TILE_RUNS ?= test=edges test=survive test=groups test=random,seed=1 test=random,seed=2 test=credit \
 	test=reset test=throughput
 
