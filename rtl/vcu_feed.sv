@@ -36,7 +36,6 @@ module vcu_feed
   logic                row_valid;
   logic [ROW_BITS-2:0] row_data;
   logic                row_pop;
-  logic                rings_full_next;
 
   vcu_write_queue u_write_queue (
     .clk       (clk),
@@ -45,7 +44,6 @@ module vcu_feed
     .in_valid  (vtx_wr_valid),
     .in_ready  (vtx_wr_ready),
     .in_data   (vtx_wr_data[ROW_BITS-2:0]),
-    .hold_next (rings_full_next),
     .out_valid (row_valid),
     .out_data  (row_data),
     .out_pop   (row_pop)
@@ -71,7 +69,6 @@ module vcu_feed
     .row_valid        (row_valid),
     .row_data         (row_data),
     .row_pop          (row_pop),
-    .rings_full_next  (rings_full_next),
     .read_valid       (read_valid),
     .read_busy        (read_busy),
     .read_address     (read_address),

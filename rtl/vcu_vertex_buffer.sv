@@ -10,7 +10,6 @@ module vcu_vertex_buffer
   input  logic                row_valid,
   input  logic [ROW_BITS-2:0] row_data,
   output logic                row_pop,
-  output logic                rings_full_next,
 
   input  logic [1:0]                               read_valid,
   input  logic [1:0]                               read_busy,
@@ -125,7 +124,6 @@ module vcu_vertex_buffer
     end
   end
 
-  assign rings_full_next = &full_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

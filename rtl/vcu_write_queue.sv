@@ -11,7 +11,6 @@ module vcu_write_queue
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
-  input  logic             hold_next,
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -61,7 +60,7 @@ module vcu_write_queue
         read_pointer_q <= (read_pointer_q == LAST) ? '0 : read_pointer_q + 1'b1;
       end
       count_q <= count_next;
-      room_q <= (count_next != FULL) && !hold_next;
+      room_q <= count_next != FULL;
     end
   end
 
