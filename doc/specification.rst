@@ -197,7 +197,7 @@ With two buffers the loop closes at L = 2 only and at L = 3 with no margin. Thre
 Queue depths
 ~~~~~~~~~~~~
 
-The queues behind the cull tree are sized against a drain of one record per tile per cycle, which is the rate the merge network gives each tile when all eight are busy. The compaction's four a cycle does not set the depth. Throughput is promised for every survivor pattern in which no tile has more than four block periods' worth of survivors in any four consecutive blocks (48 at L = 4). The largest burst of that kind is 48, 0, 0, 0 in every tile. At L = 5 the largest such burst is 36, 0, 0, 0. A heavier pattern is drained at one record a tile a cycle, so 48, 0, 0, 0 at L = 5 takes 12 cycles a block, which the testbench checks as well.
+The queues behind the cull tree are sized against a drain of one record per tile per cycle, which is the rate the merge network gives each tile when all eight are busy. The compaction's four a cycle does not set the depth. Throughput is promised for every survivor pattern in which no tile has more than four block periods' worth of survivors in any four consecutive blocks (48 at L = 4). The largest burst of that kind is 48, 0, 0, 0 in every tile. At L = 5 the largest such burst is 36, 0, 0, 0. A heavier pattern is drained at one record a tile a cycle, so 48, 0, 0, 0 at L = 5 takes 12 cycles a block, which the testbench checks as well. The survivor port passes one row a cycle while rows wait and ``srv_rd_ready`` is high, a swap of the lists included, so the block period holds at the port too.
 
 In that pattern at L = 4 the mask of the 48-survivor block enters the compaction at cycle 0. The compaction sends four records a cycle until the tile's merge queue of 16 is full, after about five cycles, and one a cycle after that, so it releases the mask at about cycle 33 and the queue drains by cycle 48. The masks of the next two blocks arrive at cycles 12 and 24 and wait, and the third arrives at 36 after the burst mask has left. At most three masks are held against the mask queue's four, and the next burst arrives at cycle 48 to an empty queue. The cull tree therefore always finds room for a mask, returns its credit at once, and the feeder keeps the block period. The merge queue's 16 entries also cover the round trip of its credits (``srv_credit``) of about six cycles, so a tile drained at one record a cycle never waits for a credit.
 

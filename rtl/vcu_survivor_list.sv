@@ -68,12 +68,14 @@ module vcu_survivor_list import vcu_pkg::*; (
   logic       buffer_pop;
 
   // list state
-  // A row that arrives in the cycle of a swap joins the list that becomes the read list. Its write
-  // reaches the SRAM one cycle before the first read of that list can.
+  // The lists swap in the cycle in which the read list's last read issues, or later once the write list
+  // holds a row, so that the new read list's first read can follow in the next cycle. A row that arrives
+  // in the cycle of a swap joins the list that becomes the read list. Its write reaches the SRAM one cycle
+  // before the first read of that list can.
   assign drained = read_issued == read_count;
-  assign swap = drained && (write_count != 0 || row_valid);
   assign issue = !drained && reserved < 3'(READ_SPACE);
   assign issue_last = read_issued + 1'b1 == read_count;
+  assign swap = (drained || (issue && issue_last)) && (write_count != 0 || row_valid);
   assign write_count_next = swap ? 9'd0 : write_count + 9'(row_valid);
 
   always_ff @(posedge clk) begin
