@@ -561,8 +561,9 @@ Caveats
 -------
 
 * The kit has only a typical view of the SRAM, so it gets twice the derate of the cells (10%
-  against 5%) at every corner. Paths through the SRAMs, their power and the IR drop are
-  estimates.
+  against 5%) at every corner: its clock-to-output delay is scaled by 0.9 or 1.1, whichever is
+  pessimistic, and its setup and hold requirements are 10% larger. Paths through the SRAMs,
+  their power and the IR drop are estimates.
 * The GDS holds the SRAMs as empty ``fakeram_256x128`` cells, because the kit has an abstract
   only.
 * The sign-off power of the block counts each tile at the figure of the tile testbench's edge cases

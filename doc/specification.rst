@@ -407,7 +407,7 @@ Clock gates (``vcu_clock_gate``) are placed on every register group that has a l
 Timing
 ------
 
-Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 21 ps setup and 8 ps hold uncertainty, a 10% derate on the SRAMs (typical view only) and the port budgets of the Interface specification. The expected critical paths are the lanes' multiply, the prefix sum, the merge network's selection and the long spine wires. Each is pipelined before the first placement: the multiply as a carry-save tree and a final adder in two stages, the prefix sum in two stages, the merge selection in two, and every tile boundary and column register as a plain register-to-register wire. Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be within 5% of the period before routing starts.
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 21 ps setup and 8 ps hold uncertainty, a 10% derate on the SRAMs (typical view only; their clock-to-output delay is scaled by 0.9 or 1.1, whichever is pessimistic, and their setup and hold requirements are 10% larger) and the port budgets of the Interface specification. The expected critical paths are the lanes' multiply, the prefix sum, the merge network's selection and the long spine wires. Each is pipelined before the first placement: the multiply as a carry-save tree and a final adder in two stages, the prefix sum in two stages, the merge selection in two, and every tile boundary and column register as a plain register-to-register wire. Placed timing at SS with scan flops, clock gates, OCV and uncertainty must be within 5% of the period before routing starts.
 
 SLVT cells stay at or below 35% of each level's cells. LVT is the base and RVT serves where timing allows.
 
