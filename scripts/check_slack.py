@@ -8,6 +8,8 @@ TILE = Path("build/vcu_tile/reports")
 TOP = Path("build/vcu/reports")
 
 # key in signoff/pending, report, line pattern, and whether the figure is a slack (else a count)
+# The router's count is the one after each level's last routing: the tile's detailed route, and the top's
+# routed repair, whose database the finish stage, the netlist, the DEF and the GDS are made from.
 FIGURES = [
     ("vcu_tile_placed_wns", TILE / "place_timing.rpt", r"^worst slack max (-?[0-9.]+)$", "slack"),
     ("vcu_tile_routed_wns", TILE / "final.rpt", r"^worst slack max (-?[0-9.]+)$", "slack"),
@@ -17,7 +19,7 @@ FIGURES = [
     ("vcu_placed_wns", TOP / "6_place.rpt", r"^functional mode: worst slack (-?[0-9.]+) ps,", "slack"),
     ("vcu_routed_wns", TOP / "11_finish.rpt", r"^setup: worst slack (-?[0-9.]+) ps,", "slack"),
     ("vcu_routed_hold", TOP / "11_finish.rpt", r"^hold: worst slack (-?[0-9.]+) ps,", "slack"),
-    ("vcu_router_violations", TOP / "10_detail_route.rpt", r"^router violations: ([0-9]+)", "count"),
+    ("vcu_router_violations", TOP / "10_eco.rpt", r"^router violations: ([0-9]+)", "count"),
     ("vcu_unrouted_nets", TOP / "11_finish.rpt", r"^unrouted nets: ([0-9]+)$", "count"),
     ("vcu_spine_overflow", TOP / "10_global_route_cuts.rpt", r"^spine overflow ([0-9]+) tracks", "count"),
 ]
