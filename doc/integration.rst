@@ -294,7 +294,8 @@ asserted and through the release. The testbench applies ``rst_n`` for one and tw
        accesses are ignored while it is asserted, and the registers and the core ports carry
        on. A write under way takes effect once or not at all. The core end leaves its reset at
        least four ``clk`` cycles after the synchronized release, and an access in the first
-       ``apb_clk`` cycle after the release completes with extra wait states.
+       ``apb_clk`` cycle after the release completes normally, with extra wait states, within
+       the 10 ``apb_clk`` cycles.
 
 The texture pass-through has no reset and runs through either. After a core reset the decoder
 and the ray setup unit must restart at the same block, so that the first block after the reset

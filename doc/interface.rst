@@ -1,7 +1,7 @@
 ogeechee-vcu interface specification
 ====================================
 
-The block takes vertex rows and ray records on its west edge and gives survivor rows on its east edge. An APB slave on the west edge holds the tile enables, the error flags and the survivor counters. A texture return bus passes from the north edge to the south edge. Every port is sampled or launched on the rising edge of its clock. The function behind the ports is given in the ogeechee-vcu specification, and the reference model ``model/vcu_model.py`` gives the expected survivors, counters and flags of any traffic.
+The block takes vertex rows and ray records on its west edge and gives survivor rows on its east edge. An APB slave on the west edge holds the tile enables, the error flags and the survivor counters. A texture return bus passes from the north edge to the south edge. Every port is sampled or launched on the rising edge of its clock. An output that changes n cycles after an edge is launched at the n-th rising edge after it. The function behind the ports is given in the ogeechee-vcu specification, and the reference model ``model/vcu_model.py`` gives the expected survivors, counters and flags of any traffic.
 
 Ports of vcu
 ------------
@@ -125,7 +125,7 @@ On every valid and ready pair, a transfer takes place at a rising edge of ``clk`
 Vertex rows
 ~~~~~~~~~~~
 
-A block is nine consecutive rows on the port, the first with bit 254 set. Each buffer holds 28 blocks, and blocks alternate between the two buffers in arrival order, malformed ones included, so the decoder can run up to 56 blocks ahead of the feeder. ``vtx_wr_ready`` is low while the internal reset is asserted and while the write queue is full, and at no other time. The queue fills only when the buffer that takes its next row has no free slot or the feeder's reads have held that buffer.
+A block is nine consecutive rows on the port, the first with bit 254 set. Each buffer holds 28 blocks, and blocks alternate between the two buffers in arrival order, malformed ones included, so the decoder can run up to 56 blocks ahead of the feeder. ``vtx_wr_ready`` is low while the internal reset is asserted and while the write queue is full, and at no other time. The queue fills only when the buffer that takes its next row has no free slot or the feeder's reads have held that buffer, or when a first row closes a short block, which holds the queue for one cycle.
 
 Ray records
 ~~~~~~~~~~~
@@ -142,7 +142,7 @@ Survivor rows
 
 The records of one tile leave in triangle order within a block and in block order. The order between tiles is free, and a row can hold records of several tiles and blocks. The merge network takes the oldest records first with round-robin priority among tiles and writes a row in every cycle that holds at least one record.
 
-The rows are written to two lists of 256 rows. The exact-test unit reads one list while the merge network writes the other, and they swap when the read list is drained and the write list holds a row. ``srv_rd_last`` marks the last row of a list, and every list holds 1 to 256 rows. Rows leave the port in the order they were written, and a swap never loses or repeats a row. ``srv_rd_ready`` can be held low for any time. The block then stops on full lists, and the stall reaches the vertex and ray ports through the merge credits and the outcode credits.
+The rows are written to two lists of 256 rows. The exact-test unit reads one list while the merge network writes the other, and they swap when the read list is drained and the write list holds a row. A read list is drained once the read of its last row has been issued to its SRAM, before the port has passed it, so lists written while the port stalls can hold fewer than 256 rows. ``srv_rd_last`` marks the last row of a list, and every list holds 1 to 256 rows. Rows leave the port in the order they were written, and a swap never loses or repeats a row. ``srv_rd_ready`` can be held low for any time. The block then stops on full lists, and the stall reaches the vertex and ray ports through the merge credits and the outcode credits.
 
 Texture return
 ~~~~~~~~~~~~~~
@@ -196,7 +196,8 @@ A core reset starts when ``rst_n`` is sampled low. ``vtx_wr_ready``, ``ray_ready
                                                             lists empty
    APB outputs             every access ends with           normal                           ``apb_pready`` low, accesses  an access in the first ``apb_clk``
                            ``apb_pslverr`` high and no                                       ignored                       cycle after completes normally, with
-                           effect                                                                                          extra wait states
+                           effect                                                                                          extra wait states, within the 10
+                                                                                                                           ``apb_clk`` cycles
    ``ENABLE``              0xFF                             0xFF until written               kept                          kept
    ``ERROR``, counters     0                                0 until new events               kept                          kept
    ``tex_out``             runs                             runs                             runs                          runs
