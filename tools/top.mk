@@ -175,3 +175,22 @@ $(TOP_ABSTRACT)/vcu_ff.lib: $(TOP_VIEW_INPUTS) $(call top_sums,$(call top_tile_v
 
 .PHONY: top-abstract
 top-abstract: $(TOP_ABSTRACT)/vcu.lef $(TOP_ABSTRACT)/vcu_ss.lib $(TOP_ABSTRACT)/vcu_tt.lib $(TOP_ABSTRACT)/vcu_ff.lib
+
+# worst slack at the SRAMs' inputs by pin group, one mode and corner a session, for the run records
+SRAM_PIN_SETS := func_ss func_ff shift_ss shift_ff
+SRAM_PIN_TABLES := $(foreach set,$(SRAM_PIN_SETS),$(TOP_REPORTS)/sram_pins_$(set).tsv)
+
+$(TOP_REPORTS)/sram_pins_%.tsv: $(TOP_FLOW)/sram_pins.tcl $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl \
+		constraints/vcu_func.sdc constraints/vcu_shift.sdc $(TOP_LAYOUT)/11_finish.odb $(TOP_LAYOUT)/final.spef
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "laypnr sram_pins_$*"
+	@if $(TOP_ENV) TOP_SDC=constraints/vcu_$(word 1,$(subst _, ,$*)).sdc SRAM_PINS_MODE=$(word 1,$(subst _, ,$*)) \
+		SRAM_PINS_CORNER=$(word 2,$(subst _, ,$*)) SRAM_PINS_TABLE=$@ laypnr -threads $(TOP_VIEW_THREADS) \
+		-exit $(TOP_FLOW)/sram_pins.tcl > $(TOP_LOGS)/sram_pins_$*.log 2>&1 && test -s $@; then :; else \
+		tail -20 $(TOP_LOGS)/sram_pins_$*.log; exit 1; \
+	fi
+
+.PHONY: sram-pins
+sram-pins: $(SRAM_PIN_TABLES)
+	@cat $(SRAM_PIN_TABLES) | awk -F'\t' 'NR == 1 || $$1 != "mode"' > $(TOP_REPORTS)/sram_pins.tsv
+	@echo "$(TOP_REPORTS)/sram_pins.tsv"
