@@ -43,6 +43,7 @@ module vcu import vcu_pkg::*; (
   // resets
   logic tile_reset_n;
   logic feed_reset_n;
+  logic feed_early_reset_n;
   logic merge_reset_n;
   logic list_reset_n;
   logic register_reset_n;
@@ -86,13 +87,14 @@ module vcu import vcu_pkg::*; (
 
   // core reset
   vcu_reset u_reset (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .tile_reset_n     (tile_reset_n),
-    .feed_reset_n     (feed_reset_n),
-    .merge_reset_n    (merge_reset_n),
-    .list_reset_n     (list_reset_n),
-    .register_reset_n (register_reset_n)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .tile_reset_n       (tile_reset_n),
+    .feed_reset_n       (feed_reset_n),
+    .feed_early_reset_n (feed_early_reset_n),
+    .merge_reset_n      (merge_reset_n),
+    .list_reset_n       (list_reset_n),
+    .register_reset_n   (register_reset_n)
   );
 
   // APB registers
@@ -122,6 +124,7 @@ module vcu import vcu_pkg::*; (
   vcu_feed u_feed (
     .clk              (clk),
     .rst_n            (feed_reset_n),
+    .early_rst_n      (feed_early_reset_n),
     .scan_en          (scan_en),
     .vtx_wr_valid     (vtx_wr_valid),
     .vtx_wr_ready     (vtx_wr_ready),

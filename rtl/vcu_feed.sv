@@ -3,6 +3,8 @@ module vcu_feed
 (
   input  logic clk,
   input  logic rst_n,
+  // rst_n one cycle early
+  input  logic early_rst_n,
   input  logic scan_en,
 
   input  logic                vtx_wr_valid,
@@ -38,15 +40,16 @@ module vcu_feed
   logic                row_pop;
 
   vcu_write_queue u_write_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (vtx_wr_valid),
-    .in_ready  (vtx_wr_ready),
-    .in_data   (vtx_wr_data[ROW_BITS-2:0]),
-    .out_valid (row_valid),
-    .out_data  (row_data),
-    .out_pop   (row_pop)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .early_rst_n (early_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (vtx_wr_valid),
+    .in_ready    (vtx_wr_ready),
+    .in_data     (vtx_wr_data[ROW_BITS-2:0]),
+    .out_valid   (row_valid),
+    .out_data    (row_data),
+    .out_pop     (row_pop)
   );
 
   // vertex buffer

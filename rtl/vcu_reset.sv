@@ -3,6 +3,7 @@ module vcu_reset import vcu_pkg::*; (
   input  logic rst_n,
   output logic tile_reset_n,
   output logic feed_reset_n,
+  output logic feed_early_reset_n,
   output logic merge_reset_n,
   output logic list_reset_n,
   output logic register_reset_n
@@ -59,6 +60,8 @@ module vcu_reset import vcu_pkg::*; (
 
   assign tile_reset_n = column_reset_n;
   assign feed_reset_n = feed_delay;
+  // the feed's copy one stage early, which lets the feed launch a ready output from a register
+  assign feed_early_reset_n = wire_delay;
   assign merge_reset_n = merge_delay;
   assign list_reset_n = list_delay;
   assign register_reset_n = register_delay;

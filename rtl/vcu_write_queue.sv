@@ -6,6 +6,8 @@ module vcu_write_queue
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // rst_n one cycle early
+  input  logic             early_rst_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -27,13 +29,15 @@ module vcu_write_queue
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0]   count_q;
   logic [COUNT_BITS-1:0]   count_next;
-  logic                    room_q;
+  logic                    ready_q;
   logic                    push;
 
-  // the room flag resets high so that ready follows the reset in both directions,
-  // and push leaves the reset out because the reset clears every register anyway
-  assign in_ready = room_q & rst_n;
-  assign push = in_valid & room_q;
+  // Ready is launched from a register, so that the port sees no gate of the feed's reset tree. The register
+  // takes the reset a cycle early, which keeps ready low in exactly the cycles of the internal reset, and
+  // it is high in the first cycle after the reset, as the queue is then empty. A push in a reset cycle
+  // changes nothing, because the reset clears every register anyway.
+  assign in_ready = ready_q;
+  assign push = in_valid & ready_q;
   assign out_valid = count_q != '0;
   assign out_data = entry[read_pointer_q];
 
@@ -51,7 +55,6 @@ module vcu_write_queue
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
-      room_q <= 1'b1;
     end else begin
       if (push) begin
         write_pointer_q <= (write_pointer_q == LAST) ? '0 : write_pointer_q + 1'b1;
@@ -60,8 +63,11 @@ module vcu_write_queue
         read_pointer_q <= (read_pointer_q == LAST) ? '0 : read_pointer_q + 1'b1;
       end
       count_q <= count_next;
-      room_q <= count_next != FULL;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= early_rst_n && (!rst_n || count_next != FULL);
   end
 
   // storage
