@@ -31,7 +31,10 @@ foreach pin [$clock_net getITerms] {
 set_wire_rc -clock -layer $clock_wire_layer
 # The tree is built at SS, while the clock pins' slew limit holds at TT, where edges are about a third faster.
 set_max_transition $clock_max_slew -clock_path [all_clocks]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# options of the tool's own tree builder, such as its skew limit, come from the hook file
+set cts_options {}
+run_hook cts
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_options
 
 # SRAM clock pins on the register tree
 # Each SRAM is clocked at the depth of the leaf of the nearest ungated register, which sits in the channel it
