@@ -12,6 +12,15 @@ proc hook_settings {} {
   set_net_routing -layers M6-M7 [concat [scan_port_nets] [west_survivor_nets]]
 }
 
+# The tree builder's skew limit, and the tree built for balance alone, without the builder's own passes on the
+# data paths (-no_timing). On the placement of the vertex port and survivor list mends those passes made 2,174
+# tree buffers and 37 ps more latency where 1,406 served, the repairs after the tree padded hold on the later
+# leaves, and the finished top came to 14,569 um2 of own cells; built for balance alone it came to 14,301.
+# Setup and hold are left to the repairs after the tree.
+proc hook_cts {} {
+  set ::cts_options [list -max_skew $::clock_max_skew -no_timing]
+}
+
 # cause of each failing register at global route: logic, wire or skew
 proc hook_route_report {} {
   report_failing_paths -format tsv -max_count 60 -file $::report_dir/${::route_stage}_failing.tsv
