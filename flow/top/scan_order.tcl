@@ -63,6 +63,25 @@ set next_of [dict create]
 dict for {inst source} $source_of {
   dict set next_of $source $inst
 }
+# The input of the first repeater on the way to a scan output that serves the output alone: back from the port
+# while each repeater's output net has one load and no port. Repair may have hung functional loads on a
+# repeater of the scan output path, since it carried the last flop's signal, so only the part that serves the
+# output alone may be fed from another flop.
+proc exit_path_pin {pin} {
+  while 1 {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      return $pin
+    }
+    set inst [$driver getInst]
+    if {![chain_repeater $inst]} {
+      return $pin
+    }
+    set pin [$inst findITerm A]
+  }
+}
+
 # the last flop of each chain drives a scan output, through repeaters
 for {set index 0} {$index < $scan_chains} {incr index} {
   set port [$block findBTerm "$scan_out_port\[$index\]"]
@@ -73,7 +92,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
   set inst [$driver getInst]
   if {[chain_repeater $inst]} {
-    lassign [chain_source [$inst findITerm A]] source pin
+    lassign [chain_source [$inst findITerm A]] source
+    set pin [exit_path_pin [$inst findITerm A]]
   } else {
     set source $inst
     set pin $port
