@@ -14,6 +14,7 @@ modules and 14 out of 20 in control logic at every run.
    vcu_tile     commit 773d76e and later    none
    vcu          commit 2348f6e              8
    vcu          commit d32a27f              3, all equivalent
+   vcu          commit 5180557 (run 86)     2, both equivalent: the first two below
    ===========  ==========================  =========================================
 
 The tile's survivor (``rtl/vcu_lane.sv``, carry bit 22 stuck at 0 in the carry-free zero
@@ -39,7 +40,7 @@ Three survivors are equivalent and got no test:
   saw the count reach 4 in three runs, with 71,806 tile cycles at full between them, never
   pass 4, and the mutated full test agree with the real one in every cycle. The benches on a
   mutated copy of the RTL gave the same cycle counts as on the real RTL in every run.
-- ``vcu_merge.sv:78`` (now ``:82``), a bit of the rotating priority comparison stuck at 1:
+- ``vcu_merge.sv:78`` (``:96`` at 5180557), a bit of the rotating priority comparison stuck at 1:
   the comparison gives the same result for every pointer value.
 - ``vcu_feeder.sv:331`` (now ``:344``), the block index register's bit 0 inverted at its
   output: the inverted output also feeds the register's hold path, so the bit toggles every

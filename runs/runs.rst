@@ -784,6 +784,204 @@ last column give the reports and the reasoning. An empty cell was not measured i
      -
      -
      - Spine overflow: the placer's routability aim
+   * - 70
+     - a3eb116
+     - vcu
+     - release 1.1 rebuilt on this machine, flow to GDS; SRAM input slack before the derate
+     - +11.0
+     - 0
+     - +6.3
+     - 0 (5, 3, 4, 0)
+     - 0 router
+     - 14,274.7 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 71
+     - ecce828
+     - vcu
+     - the two RTL mends and the SRAM derate, flow to GDS; placed -66.0 ps at ``vtx_wr_ready``
+     - +10.3
+     - 0
+     - +8.0
+     - 15 (48, 71, 80, 15)
+     - 0 router
+     - 14,612.7 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 72
+     - f1fe6dd
+     - vcu
+     - ``vtx_wr_ready`` from a register, flow to GDS; placed +30.0 ps
+     - +1.4
+     - 0
+     - +7.7
+     - 4 (4, 8, 4, 4)
+     - 0 router
+     - 14,568.6 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 73
+     - f1fe6dd
+     - vcu
+     - 72 with leaves of up to 32 sinks, flow to GDS
+     - +11.6
+     - 0
+     - +5.4
+     - 4
+     - 0 router
+     - 14,584.9 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 74
+     - f1fe6dd
+     - vcu
+     - 72 with the tool's default price of period in area, flow to GDS
+     - +10.3
+     - 0
+     - +7.5
+     - 4
+     - 0 router
+     - 14,548.7 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 75
+     - f1fe6dd
+     - vcu
+     - 72 with a price of 3, flow to GDS
+     - +10.3
+     - 0
+     - +7.1
+     - 4
+     - 0 router
+     - 14,580.0 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 76
+     - f1fe6dd
+     - vcu
+     - 72 with the constraints of release 1.1, flow to GDS
+     - +10.2
+     - 0
+     - +7.1
+     - 4
+     - 0 router
+     - 14,545.0 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 77
+     - 3090b00
+     - vcu
+     - the tree built for balance alone, flow to GDS
+     - +14.8
+     - 0
+     - +5.3
+     - 3 (19, 11, 4, 3)
+     - 0 router
+     - 14,301.1 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 78
+     - a3eb116
+     - vcu
+     - release 1.1's netlist with the tree built for balance alone, flow to GDS
+     - +11.2
+     - 0
+     - +6.4
+     - 3 (6, 5, 1, 3)
+     - 0 router
+     - 14,206.2 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 79
+     - 3090b00
+     - vcu
+     - relief variants on the placement of 77, stopped after relief
+     -
+     -
+     -
+     - 166, 665, 9 and 2
+     -
+     -
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 80
+     - 3090b00
+     - vcu
+     - 77 with the placer's swelling aimed at 85%, flow to GDS; placed -10.5 ps
+     - +7.1
+     - 0
+     - +6.3
+     - 4 (2, 4, 2, 4)
+     - 0 router
+     - 14,265.7 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 81
+     - 3090b00
+     - vcu
+     - sign-off's slack and electrical checks alone on the build of 77, both PASS
+     - +21.6 sign-off
+     - 0
+     - +4.9 sign-off
+     -
+     -
+     -
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 82
+     - a34f33c
+     - vcu_tile
+     - clean make signoff from a fresh clone; SIGNOFF PASS, every own check passing; tile bit for bit that of run 70
+     - +16.8 sign-off
+     - 0
+     - +11.3 sign-off
+     -
+     - 0
+     - 3,196.6
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 83
+     - a34f33c
+     - vcu
+     - same run; SIGNOFF FAIL: equivalence and RTL comparison on 26 registers, the workload on the final netlist (power, IR drop); layout that of run 77
+     -
+     -
+     -
+     - 3 (19, 11, 4, 3)
+     - 0 router
+     -
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 84
+     - 52b7d62
+     - vcu
+     - the scan output fix, flow from the tree stage to GDS on the build of 77; sign-off's equivalence check alone PASS
+     - +11.1
+     - 0
+     - +6.4
+     - 0 (5, 4, 2, 0)
+     - 0 router
+     - 14,425.9 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 85
+     - 5180557
+     - vcu_tile
+     - clean make signoff from a fresh clone; SIGNOFF PASS, every own check passing; tile bit for bit that of run 70
+     - +16.8 sign-off
+     - 0
+     - +11.3 sign-off
+     -
+     - 0
+     - 3,196.6
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 86
+     - 5180557
+     - vcu
+     - same run; SIGNOFF PASS with every own check passing; layout bit for bit that of run 84
+     - +17.2 sign-off
+     - 0
+     - +6.2 sign-off
+     - 0 (5, 4, 2, 0)
+     - 0 router
+     - 14,440.4 (own cells)
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
+   * - 87
+     - 5180557
+     - vcu
+     - make handoff and make handoff-check on the build of runs 85 and 86, both PASS (39 items)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Vertex port depth, survivor port rate, router count and SRAM check derate
 
 Bench, mutation and coverage runs are recorded in "Block period at LANES = 5: a bubble at
 every second block", "Mutation check of both levels" and "Coverage of both benches".

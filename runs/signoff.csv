@@ -5,19 +5,24 @@ vcu,bench_burst48_block_cycles,12
 vcu,bench_burst_block_cycles,9
 vcu,bench_latency_cycles,18
 vcu,bench_latency_port_cycles,31
-vcu,cell_area_um2,14289.2
+vcu,bench_malformed_rows_before_stop,508
+vcu,bench_port_block_cycles,9
+vcu,bench_port_burst48_block_cycles,12
+vcu,bench_port_burst_block_cycles,9
+vcu,bench_vertex_rows_before_stop,508
+vcu,cell_area_um2,14440.4
 vcu,core_area_um2,51409.1
 vcu,die_area_um2,98035.9
-vcu,excepted_endpoints,499
+vcu,excepted_endpoints,503
 vcu,exceptions,11
-vcu,hold_slack_ns,0.002385
+vcu,hold_slack_ns,0.00619
 vcu,max_delays_ns,20.418
 vcu,period_ns,0.709
-vcu,power_mw,157.071
-vcu,setup_slack_ns,0.01632
-vcu,synth_cells,61490
-vcu,timed_endpoints,92038
-vcu,wire_length_um,1.23753e+06
+vcu,power_mw,157.133
+vcu,setup_slack_ns,0.017158
+vcu,synth_cells,61484
+vcu,timed_endpoints,92040
+vcu,wire_length_um,1.28447e+06
 vcu_tile,bench_tile_block_cycles,9
 vcu_tile,bench_tile_latency_cycles,8
 vcu_tile,cell_area_um2,3196.59
