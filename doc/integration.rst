@@ -7,14 +7,15 @@ rays at 1.41 GHz (``clk`` at 709 ps). It holds eight copies of the hardened cull
 logic. The chip places one block per SM, 96 in all, each as handed over. Its function, ports and
 registers are given in the ogeechee-vcu specification and the interface specification.
 
-The layout handed over is that of commit 1d6edf4. One clean ``make signoff`` of that commit
-signed off both levels from the same build, as run 40 (``vcu_tile``) and run 41 (``vcu``). Every
-figure below names the run that produced it, numbered as in the table of runs.
+The layout handed over is that of commit 5180557. One clean ``make signoff`` of that commit
+signed off both levels from the same build, as run 85 (``vcu_tile``) and run 86 (``vcu``), and
+``make handoff`` built the set from that build (run 87). Every figure below names the run that
+produced it, numbered as in the table of runs.
 
 Outline and placement
 ---------------------
 
-.. table:: Outline (run 41, tile from run 40)
+.. table:: Outline (run 86, tile from run 85)
 
    ================  ===================================================================
    item              value
@@ -48,7 +49,7 @@ Block metal reaches the outline on M1, M2, M4, M6, M7, M8 and M9 (rail and strap
 signal pins), so the spacing rules of the chip to a macro apply at each edge. No halo is part of
 the hand-off.
 
-.. table:: Layers of the block (runs 41 and 40, routing and floorplan checks)
+.. table:: Layers of the block (runs 86 and 85, routing and floorplan checks)
 
    ======  ==========  ==================================================================
    layer   preferred   use
@@ -75,20 +76,20 @@ Each signal pin lies on its edge of the outline. The west and east pins lie with
 (y 52.38 to 169.02 um) with the buses interleaved, so the LEF is the reference for each bit. M4
 pins are 0.084 x 0.024 um and M7 pins 0.032 x 0.070 um. The ranges are pin centres in R0.
 
-.. table:: Pin map (DEF of run 41)
+.. table:: Pin map (DEF of run 86)
 
    =====  =====  ============================================  ====  ===========================
    edge   layer  ports                                         pins  position, um
    =====  =====  ============================================  ====  ===========================
    west   M4     ``clk``                                       1     y 110.700
-   west   M4     ``apb_clk``                                   1     y 99.852
-   west   M4     ``rst_n``                                     1     y 101.292
-   west   M4     ``vtx_wr_valid``, ``vtx_wr_ready``,           258   y 58.668 to 161.292
+   west   M4     ``apb_clk``                                   1     y 84.588
+   west   M4     ``rst_n``                                     1     y 123.852
+   west   M4     ``vtx_wr_valid``, ``vtx_wr_ready``,           258   y 58.668 to 156.012
                  ``vtx_wr_data``
-   west   M4     ``ray_valid``, ``ray_ready``, ``ray_data``    130   y 88.716 to 158.700
-   west   M4     ``apb_rst_n`` and the APB bus                 82    y 92.844 to 162.732
+   west   M4     ``ray_valid``, ``ray_ready``, ``ray_data``    130   y 92.940 to 158.988
+   west   M4     ``apb_rst_n`` and the APB bus                 82    y 84.204 to 161.484
    west   M4     ``scan_en``, ``scan_in``, ``scan_out``        145   y 52.524 to 168.876
-   east   M4     ``srv_rd_valid``, ``srv_rd_ready``,           259   y 73.164 to 114.540
+   east   M4     ``srv_rd_valid``, ``srv_rd_ready``,           259   y 73.164 to 115.404
                  ``srv_rd_data``, ``srv_rd_last``
    north  M7     ``tex_in``                                    544   x 3.984 to 163.408 and
                                                                      279.376 to 438.800
@@ -109,7 +110,7 @@ Its supply pins are the M9 straps, which run the full height of the block. The L
 the ends of the M1, M2, M6 and M8 supply wires at the outline as pins of VDD and VSS. They need
 no connection of their own.
 
-.. table:: Supply straps in R0 (DEF of run 41)
+.. table:: Supply straps in R0 (DEF of run 86)
 
    =====  ==========  =======  ===============  ==============================================
    layer  direction   width    pitch, one rail  positions of the left or lower edge
@@ -123,9 +124,9 @@ no connection of their own.
 The straps are not symmetric about the block's centre. In MY and R180 the M9 straps of VDD lie
 at x 18.8 + 21.6 k and those of VSS at x 8.0 + 21.6 k.
 
-The power below is at TT (0.70 V, 25 C) from the release 1.1 sign-off run, and it mixes two
+The power below is at TT (0.70 V, 25 C) from the sign-off run of the top (run 86), and it mixes two
 activity sources. The top cells and the SRAMs take the activity of the sustained workload of the top
-testbench (``vcu_tb +test=workload``, 4,980 ns from time 0 at the sign-off periods). The timing views
+testbench (``vcu_tb +test=workload``, 4,975 ns from time 0 at the sign-off periods). The timing views
 of the tile carry no power, so sign-off counts each tile with the figure of the tile's own sign-off,
 whose activity is the edge-case run of the tile testbench (``vcu_tile_tb +test=edges``, 7,519 ns from
 time 0). Neither source includes glitches, because both runs are without cell delays.
@@ -133,27 +134,26 @@ time 0). Neither source includes glitches, because both runs are without cell de
 The column "on the workload" gives each tile the activity of the tile instances in the workload run
 of the top. It is the project's own analysis (``make tile-workload-power``), not sign-off.
 
-.. table:: Power at TT (release 1.1 sign-off run)
+.. table:: Power at TT (run 86)
 
    ============================  ==========  ==========  ==========================================
    part                          sign-off    on the      activity
                                              workload
    ============================  ==========  ==========  ==========================================
-   top cells (spine logic,       42.77 mW    42.77 mW    top workload
+   top cells (spine logic,       42.91 mW    42.91 mW    top workload
    clock tree, buffers)
-   eight SRAMs, from the view    31.61 mW    31.61 mW    top workload
+   eight SRAMs, from the view    31.54 mW    31.54 mW    top workload
    eight SRAMs, added            16.00 mW    16.00 mW    2.0 mW each, the sign-off configuration's
-   eight tiles                   66.69 mW    49.17 mW    sign-off: tile testbench's edge cases,
-                                                         8.336 mW a tile; workload: 6.146 mW a tile
+   eight tiles                   66.69 mW    49.21 mW    sign-off: tile testbench's edge cases,
+                                                         8.336 mW a tile; workload: 6.152 mW a tile
                                                          on average
-   block                         157.07 mW   139.55 mW
+   block                         157.13 mW   139.66 mW
    ============================  ==========  ==========  ==========================================
 
 On the workload each tile draws 26% less than its sign-off figure, and the block 17.5 mW less. The
-top cells and the SRAM views are the sums of the top sign-off's instance power in the clean run of
-8a00d44 (run 68). The tiles on the workload were computed on the routed tile of b899808, which is
-the same tile as that of 8a00d44, since no tile input changed between them, and the tile's sign-off
-figure is that of run 67.
+top cells and the SRAM views are the sums of the top sign-off's instance power in run 86. The tiles
+on the workload were computed by ``make tile-workload-power`` on the build of runs 85 and 86, and
+the tile's sign-off figure is that of run 85.
 
 The analysis simulates the workload run of the top testbench, with the top in RTL and the routed
 tile netlist (``build/vcu_tile/final.v``) in all eight instances, and records the activity of every
@@ -162,26 +162,27 @@ DEF, the TT views and the TT parasitics of the tile sign-off and the tile's port
 (``BUFx4_ASAP7_75t_L``, 10 fF), with every net's activity given to the pins on it. The same setup
 gives the tile sign-off's 8.336 mW from the tile sign-off's own activity.
 
-.. table:: Tile power on the workload at TT (release 1.1 sign-off run)
+.. table:: Tile power on the workload at TT (build of runs 85 and 86)
 
    ===========  =========  ==========  ========  =========
    instance     internal   switching   leakage   total
    ===========  =========  ==========  ========  =========
-   u_tile_0     3.980 mW   2.193 mW    0.033 mW  6.206 mW
-   u_tile_1     3.947 mW   2.165 mW    0.033 mW  6.146 mW
-   u_tile_2     3.948 mW   2.168 mW    0.033 mW  6.149 mW
-   u_tile_3     3.938 mW   2.159 mW    0.033 mW  6.130 mW
-   u_tile_4     3.944 mW   2.164 mW    0.033 mW  6.142 mW
-   u_tile_5     3.937 mW   2.159 mW    0.033 mW  6.130 mW
-   u_tile_6     3.935 mW   2.158 mW    0.033 mW  6.126 mW
-   u_tile_7     3.942 mW   2.166 mW    0.033 mW  6.141 mW
-   average                                       6.146 mW
+   u_tile_0     3.984 mW   2.195 mW    0.033 mW  6.212 mW
+   u_tile_1     3.951 mW   2.167 mW    0.033 mW  6.152 mW
+   u_tile_2     3.951 mW   2.170 mW    0.033 mW  6.154 mW
+   u_tile_3     3.941 mW   2.161 mW    0.033 mW  6.136 mW
+   u_tile_4     3.948 mW   2.166 mW    0.033 mW  6.147 mW
+   u_tile_5     3.941 mW   2.161 mW    0.033 mW  6.135 mW
+   u_tile_6     3.939 mW   2.160 mW    0.033 mW  6.132 mW
+   u_tile_7     3.945 mW   2.168 mW    0.033 mW  6.147 mW
+   average                                       6.152 mW
    ===========  =========  ==========  ========  =========
 
 All 79,781 connected cell pins of every instance were annotated from the simulation. The analysis
 fails when fewer than 95% are, when an input is missing or when the simulation does not pass. The
-four-state simulation leaves some of the tile's unreset registers unknown for up to 178 ns (3.6% of
-the window), which counts as neither high nor toggling, so the figures may read slightly low. The
+four-state simulation leaves some of the tile's unreset registers unknown for a while after time 0
+(up to 178 ns, 3.6% of the window, in the analysis of release 1.1; not measured in run 86), which
+counts as neither high nor toggling, so the figures may read slightly low. The
 tiles' ports see the port conditions of the tile's sign-off, not the top's own drivers and wires.
 
 Static IR drop is limited to 3% a rail for the block, of which the top takes 2.5% and the tile
@@ -194,14 +195,14 @@ each rail, under 16 um pads.
 .. table:: Static IR drop, worst point
 
    ======  ==============================  ===================
-   rail    top, run 41 (tiles counted)     tile, run 40
+   rail    top, run 86 (tiles counted)     tile, run 85
    ======  ==============================  ===================
-   VDD     1.37% (9.61 mV)                 0.44% (3.04 mV)
-   VSS     1.23% (8.63 mV)                 0.42% (2.93 mV)
+   VDD     1.25% (8.73 mV)                 0.38% (2.65 mV)
+   VSS     1.12% (7.87 mV)                 0.38% (2.65 mV)
    ======  ==============================  ===================
 
 The worst VDD point of the top lies at ``u_tile_3``, where the drop inside the tile adds to that
-of the top. The worst VSS point lies in the spine, at the clock buffer ``clkbuf_leaf_63_clk``.
+of the top. The worst VSS point lies in the spine, at the clock buffer ``clkbuf_leaf_18_clk``.
 
 Clocks
 ------
@@ -213,7 +214,7 @@ constraints by one period of the receiving clock. In ``shift`` mode both clock p
 shift constraints give both clocks one waveform and time the paths between them, so both ports
 must be driven from one test clock.
 
-.. list-table:: Clock arrival at the register clock pins of the top, ps (run 41)
+.. list-table:: Clock arrival at the register clock pins of the top, ps (run 86)
    :header-rows: 1
 
    * - corner
@@ -223,26 +224,27 @@ must be driven from one test clock.
      - ``apb_clk`` min, mean, max
      - ``apb_clk`` port registers, largest offset
    * - SS
-     - 377.2, 408.6, 435.9
-     - 58.7
-     - 29.8
-     - 117.3, 120.6, 123.9
-     - 3.2
+     - 489.0, 511.8, 534.5
+     - 45.4
+     - 16.9
+     - 95.7, 102.8, 112.2
+     - 8.4
    * - TT
-     - 274.6, 302.7, 325.4
-     - 50.8
-     - 26.6
-     - 82.6, 88.2, 91.4
-     - 3.2
+     - 355.9, 375.1, 400.1
+     - 44.2
+     - 15.7
+     - 68.9, 76.4, 85.0
+     - 8.6
    * - FF
-     - 216.8, 242.4, 266.5
-     - 49.7
-     - 24.1
-     - 63.6, 69.7, 72.8
-     - 3.1
+     - 277.7, 296.8, 323.7
+     - 45.9
+     - 18.1
+     - 52.1, 61.4, 69.9
+     - 8.5
 
-The table covers 20,416 register clock pins of the top on ``clk`` and 60 on ``apb_clk``. The
-offset is the largest distance of a port register (2,512 on ``clk``, 56 on ``apb_clk``) from the
+The table covers 20,416 register clock pins of the top on ``clk`` and 62 on ``apb_clk``, the six
+lockup latches among them. The
+offset is the largest distance of a port register (2,508 on ``clk``, 56 on ``apb_clk``) from the
 mean arrival, against a limit of 5% of the period (35.45 ps and 250 ps). The tiles' registers
 are reached through the clock trees of the tiles. The flat timing check of the same build, on
 the flow's timer, counts them too.
@@ -252,14 +254,15 @@ the flow's timer, counts them too.
    ======  ====================  ============  ======================================
    corner  min, mean, max        max less min  top port registers, largest offset
    ======  ====================  ============  ======================================
-   SS      377.0, 403.8, 435.4   58.4          29.4
-   TT      273.9, 298.5, 321.9   48.0          23.3
-   FF      215.5, 238.2, 261.7   46.2          21.3
+   SS      467.4, 492.9, 537.0   69.6          30.0
+   TT      340.1, 360.3, 395.2   55.1          25.2
+   FF      264.8, 283.8, 318.4   53.6          25.7
    ======  ====================  ============  ======================================
 
-Here the offset is taken from the mean of all registers, the tiles' included. ``shift`` mode
-reads the same arrivals. Flat timing ran again on the same build after the clean run, with
-commit 2ba0f9e, which adds the TT corner. SS and FF read as in the clean run.
+Here the offset is taken from the mean of all registers, the tiles' included, which lies below
+that of the top's own registers since the tiles' registers are clocked earlier. ``shift`` mode
+reads the same arrivals. The figures are those of the flat timing check of the clean run (build of
+runs 85 and 86).
 
 The port budgets count from the reference register of the top (see Port timing), whose latency
 equals the mean arrival of the top's registers to 0.1 ps. The registers of the chip that talk to the
@@ -309,23 +312,23 @@ The block has 72 scan chains, each from ``scan_in[c]`` to ``scan_out[c]`` on the
 Chains 0 to 7 are the top's and chains 8 + 8t to 15 + 8t are those of ``u_tile_t``. Every scan
 flop has only a QN output, so a chain of odd length returns its data inverted.
 
-.. table:: Scan chains (layout of run 41, scan shift check)
+.. table:: Scan chains (layout of run 86, scan shift check)
 
    =======================  =====  ==============  ==============================  ========
    chains                   flops  lockup latches  clock trees                     output
    =======================  =====  ==============  ==============================  ========
-   0 to 2, 7                2,559  none            ``clk``                         inverted
-   3 to 6                   2,559  one each        ``apb_clk``, then ``clk``       inverted
+   0 and 7                  2,559  none            ``clk``                         inverted
+   1 to 6                   2,559  one each        ``apb_clk``, then ``clk``       inverted
    8 + 8t and 12 + 8t       422    none            ``clk``                         true
    other tile chains        423    none            ``clk``                         inverted
    =======================  =====  ==============  ==============================  ========
 
-The lockup latches (``scan_lockup_3_15``, ``scan_lockup_4_21``, ``scan_lockup_5_17`` and
-``scan_lockup_6_3``) are clocked by ``apb_clk`` and sit where chains 3 to 6 pass from the
-``apb_clk`` tree to the ``clk`` tree. ``scan_en`` is held high for the whole shift, which
+The lockup latches (``scan_lockup_1_3``, ``scan_lockup_2_2``, ``scan_lockup_3_21``,
+``scan_lockup_4_15``, ``scan_lockup_5_3`` and ``scan_lockup_6_12``) are clocked by ``apb_clk``
+and sit where chains 1 to 6 pass from the ``apb_clk`` tree to the ``clk`` tree. ``scan_en`` is held high for the whole shift, which
 selects every scan input and opens every clock gate, and is held low in ``func`` mode. A load of
-the longest chain takes 2,559 shift cycles at 10 ns. Sign-off of run 41 found +4.87 ns of setup
-at SS and +5.7 ps of hold at FF in ``shift`` mode. The views hold ``scan_en`` constant in each
+the longest chain takes 2,559 shift cycles at 10 ns. Sign-off of run 86 found +4.82 ns of setup
+at SS and +6.2 ps of hold at FF in ``shift`` mode. The views hold ``scan_en`` constant in each
 mode and time none of its transitions. The layout was repaired with ``scan_en`` timed as a
 ``func`` input (284 ps at 709 ps), which sign-off does not check.
 
@@ -361,19 +364,20 @@ port delay against the clock port instead. An input delay is the budget plus the
 reference register and an output delay is the budget less it, with the late arrival for a maximum
 and the early arrival for a minimum.
 
-.. table:: Reference register latency, ps (run 41, tile from run 40)
+.. table:: Reference register latency, ps (run 86, tile from run 85)
 
    ======  ================  ====================  =====================
    corner  ``vcu``, ``clk``  ``vcu``, ``apb_clk``  ``vcu_tile``, ``clk``
    ======  ================  ====================  =====================
-   SS      408.6             120.6                 173.9
-   TT      302.7             88.2                  126.8
-   FF      242.4             69.7                  99.7
+   SS      511.8             102.8                 175.7
+   TT      375.1             74.6                  127.6
+   FF      296.8             59.8                  100.1
    ======  ================  ====================  =====================
 
-At sign-off of run 41 the worst setup path of the block starts at a port, from ``scan_in[38]``
-into ``u_tile_3``, with +7.5 ps at SS. The worst output has +50.2 ps of setup at SS
-(``scan_out[69]``) and +51.5 ps of hold at FF (``tex_out[263]``).
+At sign-off of run 86 the worst setup path of the block starts at a port, from ``tex_in[209]``
+into the texture pass-through's first register, with +17.2 ps at SS, and so does the worst hold
+path, from ``tex_in[248]``, with +6.2 ps at FF. The worst output has +59.7 ps of setup at SS
+(``scan_out[69]``, from ``u_tile_7``) and +53.4 ps of hold at FF (``tex_out[380]``).
 
 Hand-off set
 ------------
@@ -439,8 +443,8 @@ the worst of the port paths among those. An output's paths end at the port and a
 input whose paths are nowhere the worst at their endpoints does not appear, so sign-off's figure
 for an input group is an upper bound, and a view that reads more than it is certainly more
 optimistic than sign-off. The report also names, for each mode and corner, the single port whose
-view slack exceeds its sign-off figure the most; on the set of release 1.1 that is at most 3.9 ps
-(``srv_rd_ready``, setup in ``shift`` mode at SS), inside the margin.
+view slack exceeds its sign-off figure the most; on the set of run 87 that is at most 1.8 ps
+(``apb_pwdata[0]``, hold at TT in both modes), inside the margin.
 
 A Liberty view gives an input a setup arc to the block's clock pin, which the model writes as the
 data delay less the clock latency at the capturing register plus its setup time. The constraints
@@ -450,8 +454,8 @@ one of ``clk`` and ``apb_clk`` that reaches a register of the other (``scan_in[2
 ``scan_in[5]`` into ``apb_clk``). The sessions that write the top's views raise each such arc, row by
 row, by the latest clock arrival, with the mode's late derate, at any register of the capturing
 clock that the input reaches, at the clock slew of the row. The arc is then at least the data delay
-and setup time that the bound limits: at SS ``apb_rst_n`` reads 364.8 ps of setup slack in the view
-against 431.4 ps in sign-off. An integrator who bounds these inputs as the project's constraints do
+and setup time that the bound limits: at SS ``apb_rst_n`` reads 422.2 ps of setup slack in the view
+against 493.1 ps in sign-off (run 87 against run 86). An integrator who bounds these inputs as the project's constraints do
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``) reads them no more
 optimistically than sign-off. Their hold arcs to the capturing clock are left as the model wrote
 them, which require the input to change up to the clock latency after the edge; under the
@@ -551,8 +555,8 @@ the platform, of the L, R or SL flavour with a LEF and a Liberty view at each co
 delivered for that level. The top may hold ``fakeram_256x128`` from the platform and
 ``vcu_tile`` from the set, and the tile holds no macro. Any other name fails, including the
 platform's other flavours and SRAM sizes. Cells without timing (tap and filler cells) need a LEF
-only. On the release 1.0 set the tile's netlist holds 20,057 instances of 168 standard cells,
-and the top's 104,908 instances of 244 standard cells, eight tiles and eight SRAMs.
+only. On the set of run 87 the tile's netlist holds 20,092 instances of 167 standard cells,
+and the top's 92,430 instances: 92,414 of 260 standard cells, eight tiles and eight SRAMs.
 
 The check reads the GDS and the SPEF only for their checksums. It does not compare the GDS with
 the LEF, and it does not time the netlist with its parasitics, which ``make handoff`` does when
@@ -568,18 +572,18 @@ Caveats
 * The GDS holds the SRAMs as empty ``fakeram_256x128`` cells, because the kit has an abstract
   only.
 * The sign-off power of the block counts each tile at the figure of the tile testbench's edge cases
-  (``+test=edges``, run 40) rather than on the workload of the top. The project's own analysis of
+  (``+test=edges``, run 85) rather than on the workload of the top. The project's own analysis of
   the tiles on the workload (see Power) is not part of sign-off.
 * The IR drop was computed with every M9 strap held at the supply along its length, not with the
   bump sites of the interface specification.
-* The DRC deck of run 41 ran on 207 of the 1,035 windows of the die. The kit has no LVS deck and
+* The DRC deck of run 86 ran on 207 of the 1,035 windows of the die. The kit has no LVS deck and
   no antenna rules, so LVS traced the metal to the pins of the cells without extracting devices,
   and antennas were not checked.
 * The constraints in ``constraints/`` source the sign-off command's helper
   ``/opt/signoff/sdc.tcl`` for the mean clock arrival. The constraints of the hand-off set do
   not.
 * The arcs of inputs bounded without clock latency are raised in the top's views as told under
-  the hand-off timing above, and read up to 66.6 ps less setup slack than sign-off (``apb_rst_n`` at
+  the hand-off timing above, and read up to 70.9 ps less setup slack than sign-off (``apb_rst_n`` at
   SS). The first views of release 1.1 (9610e93) were not raised and read up to 482 ps more.
 * Up to release 1.0 the views and SPEF came from the flow's extraction, on which the top's worst
   port path (``scan_in[38]`` into ``u_tile_3``) read +12.1 ps against sign-off's +7.5 ps (run 41).
