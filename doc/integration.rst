@@ -210,9 +210,9 @@ Clocks
 ``clk`` and ``apb_clk`` are asynchronous in ``func`` mode. Their only crossing is the APB
 request and acknowledge handshake, which is synchronized inside the block and bounded in the
 constraints by one period of the receiving clock. In ``shift`` mode both clock ports run at
-100 MHz (10 ns). Four scan chains pass from the ``apb_clk`` tree to the ``clk`` tree, and the
-shift constraints give both clocks one waveform and time the paths between them, so both ports
-must be driven from one test clock.
+100 MHz (10 ns). The top's scan chains that hold a lockup latch (see Scan) pass from the
+``apb_clk`` tree to the ``clk`` tree, and the shift constraints give both clocks one waveform and
+time the paths between them, so both ports must be driven from one test clock.
 
 .. list-table:: Clock arrival at the register clock pins of the top, ps (run 86)
    :header-rows: 1
@@ -242,8 +242,8 @@ must be driven from one test clock.
      - 52.1, 61.4, 69.9
      - 8.5
 
-The table covers 20,416 register clock pins of the top on ``clk`` and 62 on ``apb_clk``, the six
-lockup latches among them. The
+The table covers 20,416 register clock pins of the top on ``clk`` and 62 on ``apb_clk``, the lockup
+latches of the Scan table among them. The
 offset is the largest distance of a port register (2,508 on ``clk``, 56 on ``apb_clk``) from the
 mean arrival, against a limit of 5% of the period (35.45 ps and 250 ps). The tiles' registers
 are reached through the clock trees of the tiles. The flat timing check of the same build, on
