@@ -450,8 +450,8 @@ A Liberty view gives an input a setup arc to the block's clock pin, which the mo
 data delay less the clock latency at the capturing register plus its setup time. The constraints
 bound some inputs with ``set_max_delay -ignore_clock_latency``, under which sign-off counts no
 latency: ``apb_rst_n`` into ``clk`` in both modes, and in ``func`` mode every input timed against
-one of ``clk`` and ``apb_clk`` that reaches a register of the other (``scan_in[2]`` to
-``scan_in[5]`` into ``apb_clk``). The sessions that write the top's views raise each such arc, row by
+one of ``clk`` and ``apb_clk`` that reaches a register of the other (the ``scan_in`` bits of the
+top's chains that hold a lockup latch, see Scan, into ``apb_clk``). The sessions that write the top's views raise each such arc, row by
 row, by the latest clock arrival, with the mode's late derate, at any register of the capturing
 clock that the input reaches, at the clock slew of the row. The arc is then at least the data delay
 and setup time that the bound limits: at SS ``apb_rst_n`` reads 422.2 ps of setup slack in the view
