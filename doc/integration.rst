@@ -535,20 +535,22 @@ constraints give the driver no input transition, so the worst over its table (5 
 taken. No wire is counted between the driver and the pin. The check prints the least margins of
 each port group.
 
-.. table:: Port limits of the release 1.0 set, worst of the six views of each level
+.. table:: Port limits of the set of run 87, worst of the six views of each level
 
    ==========  ===========  ======================  ===================  ==================
    level       driven       least margin to         least                least margin to
                transition   ``max_transition``      ``max_capacitance``  ``max_capacitance``
    ==========  ===========  ======================  ===================  ==================
-   vcu         61.1 ps      242.8 ps                92.16 fF             82.16 fF
-                            (``scan_in[31]``)
-   vcu_tile    34.3 ps      283.7 ps                92.16 fF             82.16 fF
-                            (``ray_data[77]``)
+   vcu         47.9 ps      258.2 ps                23.04 fF             13.04 fF
+                            (``ray_data[97]``)
+   vcu_tile    35.8 ps      281.4 ps                92.16 fF             82.16 fF
+                            (``scan_en``)
    ==========  ===========  ======================  ===================  ==================
 
-The transitions are worst in ``func`` mode at SS, and the output limits are the same in every
-view.
+The transitions are worst in ``func`` mode at SS. Each output's ``max_capacitance`` is the same in
+all six views of its level. Those of the top range from 23.04 fF to 368.64 fF: the least, 23.04 fF,
+holds at six bits, ``scan_out[8]``, ``scan_out[13]``, ``scan_out[15]``, ``srv_rd_data[21]``,
+``srv_rd_data[211]`` and ``srv_rd_data[223]``. Those of the tile are 92.16 fF and 184.32 fF.
 
 Every cell that a level's netlist instantiates must be a standard cell that the flow reads from
 the platform, of the L, R or SL flavour with a LEF and a Liberty view at each corner, or a macro
